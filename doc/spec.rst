@@ -1,0 +1,467 @@
+Akepa-LAB specification
+=======================
+
+Akepa-LAB computes the state recurrences of the backward pass of linear attention for one head
+at a time. A head has a 64x64 state and is walked in chunks of 64 positions, last chunk first.
+The block recomputes the states between checkpoints, runs the state-gradient recursion, and
+streams both states east to the chunk matrix engine, which forms the chunk-local gradients. A
+chip carries 32 of these engines, one beside each matrix engine.
+
+The block is built on ASAP7 at 1.12 GHz as a top level, ``akepa``, holding ten SRAMs and eight
+instances of one hardened tile, ``akepa_tile``. Port and register details are in the interface
+document (Akepa-LAB interface). The bit-exact reference model in ``model/`` follows this
+document.
+
+Function
+--------
+
+For chunk ``n`` with decay ``g``, the decay table holds ``g^(e+1)`` in entry ``e`` (0 to 63), so
+``g64`` is entry 63. With ``k[t]``, ``v[t]``, ``q[t]`` and ``dO[t]`` the rows of chunk ``n`` at
+position ``t`` (0 to 63):
+
+- recomputed state, for odd ``n+1``: ``S[n+1] = g64 * S[n] + sum_t wk[t] * k[t] (x) v[t]``, with
+  ``wk[t] = g^(63-t)``, which is entry ``62-t``, and exactly 1 for ``t = 63``;
+- state gradient: ``dS[n] = g64 * dS[n+1] + sum_t wq[t] * q[t] (x) dO[t]``, starting from
+  ``dS[N] = 0``, with ``wq[t] = g^(t+1)``, which is entry ``t``.
+
+``(x)`` is the outer product, so element ``[i][j]`` of ``k (x) v`` is ``k[i] * v[j]``. Row index
+``i`` is the key or query dimension and column index ``j`` the value dimension.
+
+A head of ``N = 2M`` chunks is processed as ``M`` chunk pairs ``(2m+1, 2m)``, for ``m`` from
+``M-1`` down to 0. Each pair runs three phases of 32 passes:
+
+===== ============== ================== =============== ===================== =========================
+phase computes       row operand        column operand  preload               result goes to
+===== ============== ================== =============== ===================== =========================
+A     ``S[2m+1]``    ``wk * K[2m]``     ``V[2m]``       ``g64 * S[2m]``       state buffer, other slot
+B     ``dS[2m+1]``   ``wq * Q[2m+1]``   ``dO[2m+1]``    ``g64 * dS[2m+2]``    gradient buffer, in place
+C     ``dS[2m]``     ``wq * Q[2m]``     ``dO[2m]``      ``g64 * dS[2m+1]``    gradient buffer, in place
+===== ============== ================== =============== ===================== =========================
+
+In the first pair of a head, phase B preloads zero in place of ``g64 * dS[N]``. The checkpoint
+``S[2m]`` arrives on the west stream with each pair. For every chunk ``n`` the block streams
+``dS[n+1]`` and then ``S[n]`` east, and ``dS[0]`` follows at the end of the head.
+
+Jobs
+~~~~
+
+A job is one head. Its pair count ``M`` and decay table are written over the register ring into
+a pending set, and a start command queues the job. The west stream unit takes a queued job when it
+begins the job's first matrix. It copies the table for its own decay scaling and passes ``M`` and
+``g64`` to the sequencer, which takes them when it begins the job's first phase, and to the east
+stream unit. The pending set is free again once the west stream unit has taken the job, so the
+next head's ring writes, the next head's staging and the current head's last phases and ``dS[0]``
+overlap. A start reuses whatever the pending table holds, so heads with the same decay need no
+table writes.
+
+Schedule
+--------
+
+Pass and lane mapping
+~~~~~~~~~~~~~~~~~~~~~
+
+A pass computes an 8x16 block of the state: tile ``k`` takes row ``8*rb + k`` and lane ``l`` takes
+column ``16*cb + l``, for row block ``rb`` (0 to 7) and column block ``cb`` (0 to 3). Pass ``p``
+of a phase has ``rb = p / 4`` and ``cb = p % 4``, so a row block completes every four passes. A
+pass takes 64 cycles, one position ``t`` a cycle. Each cycle carries eight row operands (row
+matrix element ``[t][8*rb + k]`` for tile ``k``) and 16 column operands (column matrix element
+``[t][16*cb + l]`` for lane ``l``).
+
+Drain bus exchange
+~~~~~~~~~~~~~~~~~~
+
+Each lane holds an accumulator, a preload register and a drain register. The first position of a
+pass adds its product to the preload register in place of the accumulator. The last position
+writes the final sum into the drain register as well as the accumulator.
+
+Preloads enter and results leave on the drain bus, which passes through every tile like the
+operand bus. A drain bus cycle carries a tag and four 40-bit values:
+
+=== ======== ===============================================================================
+tag name     meaning
+=== ======== ===============================================================================
+0   idle     nothing
+1   arm      starts an exchange window; value 0 bit 0 is *load*, value 0 bit 1 is *drain*
+2   request  four preloads (with *load*) or four empty values, for the first armed tile
+3   result   four results on their way east
+=== ======== ===============================================================================
+
+A tile that sees an arm cycle passes it on and becomes armed with the window's *load* and *drain*
+flags. An armed tile takes the first four request cycles that reach it. The ``s``-th of them
+(``s`` from 0 to 3) belongs to lanes ``4s`` to ``4s+3``. With *load* the tile copies the four
+values into those lanes' preload registers. With *drain* it replaces the cycle by a result cycle
+carrying those lanes' drain registers, and otherwise by an idle cycle. After its fourth request the
+tile is disarmed. A request cycle that passes an unarmed tile is passed on unchanged.
+
+The preload path sends a window as one arm cycle followed by 32 request cycles, in the order of
+tile ``k`` (0 to 7) and then group ``s``, with idle cycles allowed between them. Tile 0 takes the
+first four requests and turns them into results, so tile 1 takes the next four, and so on down the
+row. The tiles need no strap or index, and tile 7's east edge delivers the 32 results of the window
+in the same order. In a *load* window, request ``4k + s`` carries value ``v`` (0 to 3) for row
+``8*rb + k`` and column ``16*cb + 4s + v`` of the next pass.
+
+The sequencer chooses each window's flags:
+
+- a *load* window carries the preloads of the next pass; a pass starts only after the window that
+  loads it has left tile 7;
+- a *drain* window carries the results of the last pass that has ended and has not been drained;
+- in steady operation one window with both flags runs during pass ``p``, draining pass ``p-1`` and
+  loading pass ``p+1``;
+- where the next pass cannot be loaded yet (its operands or its exponent are not ready, or the job
+  has ended), a drain-only window is sent once the pass has ended, and a load-only window later;
+- the first pass after reset, and the first pass after a drain-only window, is loaded by a
+  load-only window.
+
+The injection timing rules, at the ports of tile 0, are: a window's arm cycle comes at least 8
+cycles after the first position of the current pass and at least 8 cycles after the last position
+of the pass that it drains, and the first position of a pass comes at least 4 cycles after the last
+request of the window that loads it. The lane pipeline is four cycles from the tile's input
+register to the accumulator, and both buses take the same number of cycles through every tile, so
+these rules hold at every tile.
+
+Phase order and staging
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Phases run in the order A, B, C for each pair, pair after pair and head after head. The staging
+SRAMs form two pairs, each a row matrix SRAM and a column matrix SRAM, used by alternate phases
+counted from reset. The west stream unit loads a staging pair while the sequencer reads the other.
+A staging pair is full when both matrices (and, for phase A, the checkpoint too) are written, and is
+freed when the phase that reads it has issued its last position. A phase starts when its staging
+pair is full, its preload source is written and its first window can be sent.
+
+The state buffer has two slots. The checkpoint of pair ``m`` goes to slot ``c`` and phase A writes
+``S[2m+1]`` to the other slot. The slot of the checkpoint toggles every pair, counted from reset.
+
+Buffer order
+~~~~~~~~~~~~
+
+Each of the three buffers (state slot 0, state slot 1, gradient) holds one 64x64 FP32 state and
+is used as a first-in first-out queue of row blocks (eight rows each, eight row blocks deep). A
+producer (the west stream for checkpoints, the drain normalizer for results) writes a row block
+only after the east stream has read that row block of the state that it replaces. The east stream
+reads a row block only after it has been written. Preload reads need no such rule, because a pass
+reads its preload block one window before its results overwrite that block.
+
+The east stream reads gradient row block ``rb`` of ``dS[n+1]`` before phase B or C overwrites it.
+If the east sink stalls, passes stall, and no data is lost.
+
+Arithmetic
+----------
+
+Number formats
+~~~~~~~~~~~~~~
+
+Operands are BF16 and states are FP32. Zeros, subnormals, infinities and NaNs are handled where
+values enter the block, so the datapath sees only zeros and normal numbers:
+
+- a BF16 or FP32 input with exponent field 0 (a zero or subnormal) becomes +0;
+- an input with exponent field 255 (an infinity or a NaN) becomes the largest finite number with
+  the same sign (BF16 ``0x7F7F``, FP32 ``0x7F7FFFFF``).
+
+This applies to the four operand matrices, the checkpoints and the decay table entries. A
+checkpoint is stored and streamed east after this step.
+
+In the rest of this section a value ``x`` has sign ``sx``, exponent field ``ex`` and a significand
+``mx`` with its hidden bit: 8 bits for BF16 (128 to 255) and 24 bits for FP32. A value with
+``ex = 0`` is zero.
+
+Decay scaling
+~~~~~~~~~~~~~
+
+Q and K are scaled once, as they are written into staging: ``q'[t][d] = bf16(q[t][d] * wq[t])``
+and ``k'[t][d] = bf16(k[t][d] * wk[t])``, where ``wk[63]`` is ``0x3F80`` (1.0). For a value ``x``
+and weight ``w``, both nonzero:
+
+- ``P = mx * mw`` (16 bits) and ``E = ex + ew - 127``;
+- if ``P`` bit 15 is set, the kept significand is ``P[15:8]``, the guard bit ``P[7]`` and the sticky
+  bit the OR of ``P[6:0]``, and ``E`` increases by 1; otherwise they are ``P[14:7]``, ``P[6]`` and
+  the OR of ``P[5:0]``;
+- the significand rounds up if the guard bit is set and either the sticky bit or its own last bit
+  is set (round to nearest even); a carry out of 8 bits gives 128 and increases ``E`` by 1;
+- ``E <= 0`` gives +0, ``E >= 255`` gives the largest finite BF16 with the product's sign.
+
+If either factor is zero the result is +0.
+
+Block exponents
+~~~~~~~~~~~~~~~
+
+A block exponent is the largest exponent field in a group of values, taken as the values are
+written:
+
+- for a staged matrix, one for each group of eight dimensions ``d`` (``d / 8`` from 0 to 7) over
+  all 64 positions, after decay scaling;
+- for a state in a buffer, one for each 8x16 block ``(rb, cb)``, from the west stream or from the
+  drain normalizer.
+
+A group's exponent restarts at the first write into the group of each new matrix or state.
+
+Pass exponent
+~~~~~~~~~~~~~
+
+For pass ``(rb, cb)`` let ``er`` be the row matrix's exponent of group ``rb``, ``ec`` the larger of
+the column matrix's exponents of groups ``2*cb`` and ``2*cb + 1``, ``eg`` the exponent field of
+``g64`` and ``ep`` the exponent of the preload state's block ``(rb, cb)`` (0 for a zero preload).
+The pass exponent sum is
+
+``X = max(er + ec if er > 0 and ec > 0 else 0, eg + ep if eg > 0 and ep > 0 else 0)``
+
+(9 bits). Every product and the preload of the pass are smaller in magnitude than
+``2^(X - 252)``. The accumulator holds the value ``A * 2^(X - 285)``, so each term stays below
+``2^33`` and the 40-bit accumulator keeps six bits of headroom.
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+For row operand ``x`` and column operand ``y``, both nonzero, the lane forms the exact product
+``P = mx * my`` (16 bits) and the shift ``h = X - ex - ey``. The aligned magnitude is
+``floor(P * 2^17 / 2^h)``, which is 0 for ``h >= 33``, and the term is that magnitude, negated if
+``sx != sy``. A zero operand gives a term of 0.
+
+The accumulator is 40-bit two's complement. Each position computes
+``sum = (first position ? preload : accumulator) + term`` and saturates it to the range
+``-2^39`` to ``2^39 - 1``. Saturation is reached only when nearly all terms of a pass and the
+preload lie close to the exponent bound with one sign.
+
+Preload conversion
+~~~~~~~~~~~~~~~~~~
+
+A preload is ``g64 * s`` for state value ``s``, exact and converted like a term: with both nonzero,
+``P = mg * ms`` (32 bits), ``h = X - eg - es``, magnitude ``floor(P * 2 / 2^h)`` (0 for
+``h >= 33``), negated if ``sg != ss``. A zero factor, or a zero preload, gives 0.
+
+Result conversion
+~~~~~~~~~~~~~~~~~
+
+The drain normalizer turns an accumulator value ``A`` of a pass with exponent sum ``X`` into FP32,
+rounded to nearest even:
+
+- ``A = 0`` gives +0;
+- otherwise, with ``L`` the position of the leading one of ``|A|`` (0 to 39, where ``-2^39`` gives
+  39), the exponent is ``E = L + X - 158``;
+- for ``L <= 23`` the significand is ``|A|`` shifted left by ``23 - L``; for ``L > 23`` it is
+  ``|A|`` shifted right by ``L - 23`` and rounded to nearest even on the bits shifted out, and a
+  carry out of 24 bits gives ``2^23`` and increases ``E`` by 1;
+- ``E >= 255`` gives an infinity with the sign of ``A``; ``E <= 0`` gives +0;
+- otherwise the result is the sign of ``A``, ``E`` and the 23 stored significand bits.
+
+Units and pipeline
+------------------
+
+============== ============ ===================================================================
+unit           level        function
+============== ============ ===================================================================
+west stream    top          takes 128-bit beats, pairs them into SRAM words, clamps, decay-scales
+                            Q and K, records block exponents, takes queued jobs
+staging        top          four operand SRAMs in two pairs, one row and one column word read a cycle
+sequencer      top          phases and passes, staging reads, pass exponent, windows, stalls
+preload path   top          reads the preload state, scales by ``g64``, converts, sends windows
+tile           akepa_tile   16 lanes, operand and drain bus stages
+drain          top          40-bit to FP32, writes results and their block exponents
+normalizer
+east stream    top          reads the buffers in stream order into an output queue
+ring node      top          ring packets in the ring clock domain, answers, one crossing
+registers      top          pending set and start queue in the core domain
+============== ============ ===================================================================
+
+Tile
+~~~~
+
+The operand bus and the drain bus each cross a tile in exactly 2 cycles: an input register at the
+west edge and an output register at the east edge. Every tile consumes row slot 0 of the operand
+bus and passes slots 1 to 7 on, moved down one place, with slot 7 set to 0. The exchange of the
+drain bus acts between the two registers. The sequencer therefore starts each tile's work 2 cycles
+after the previous tile's, a constant offset, and the same RTL serves all eight tiles.
+
+Lane pipeline, counted from the tile's input register:
+
+===== ================================================================================
+cycle stage
+===== ================================================================================
+0     tile input register
+1     operand register (the row operand is held once for each group of four lanes)
+2     product and exponent sum
+3     aligned and signed term
+4     accumulator, and the drain register at the last position
+===== ================================================================================
+
+The accumulate, saturate and preload-select loop closes in one cycle, with no multicycle path.
+
+Top
+~~~
+
+The staging SRAMs, the west stream, the sequencer and the preload path's converter sit at the west
+end beside tile 0. The state and gradient SRAMs, the drain normalizer and the east stream sit at the
+east end beside tile 7. Two long paths run along the SRAM bands with a pipeline register about
+every 200 um: the eastward path carries checkpoint words from the west stream to the state buffer,
+and the westward path carries preload rows from the state and gradient buffers to the preload
+converter. SRAM read data is registered before it leaves the SRAM's pin channel.
+
+Memories
+--------
+
+The ten memories are ``fakeram7_256x256`` macros (256 words of 256 bits, one read or one write a
+cycle, read data one cycle after the address) behind the wrapper ``akepa_sram``.
+
+============ ======= ===========================================================================
+buffer       SRAMs   contents
+============ ======= ===========================================================================
+staging      4       one 64x64 BF16 matrix each, element ``[t][d]`` at address ``4t + d/16``,
+                     bits ``16*(d%16)`` upward
+state        4       two slots of two SRAMs; element ``[i][j]`` of a state at address
+                     ``4i + j/16`` of the slot's SRAM ``(j/8) % 2``, bits ``32*(j%8)`` upward
+gradient     2       one state, laid out like a state slot
+============ ======= ===========================================================================
+
+A state row segment (16 values of one row and one column block) is one address of both SRAMs of
+a slot, read or written together. Port use in steady operation: the active staging pair is read
+every cycle, the loading pair is written at most every second cycle, and each state or gradient
+SRAM is busy at most half of the cycles. The macro's behavioural model in the kit merges a write
+into the old word, so the project simulates the macro with its own model in ``tb/``.
+
+Throughput
+----------
+
+A phase is 32 passes of 64 cycles, 2,048 cycles, and a pair is three phases, so a chunk costs
+3,072 cycles while passes run back to back. Windows run during passes, the next phase's staging
+is loaded during the current phase, and a queued job is staged during the last phase of the
+current one, so phase and head boundaries add only pipeline fill. The west stream carries 4,096
+beats a pair (phase C of the previous pair carries the next pair's K, V and checkpoint at up to
+one beat a cycle), and the east stream carries 4,096 beats a pair plus 1,024 for ``dS[0]`` at the
+end of each head.
+
+The target is at most 3,600 cycles per chunk on average, measured by the workload run of the
+testbench over three back-to-back heads of eight chunks, ring writes included, with the west
+source always valid and the east sink always ready. The figure counts from the first ring write
+to the last east beat.
+
+Ring load across 32 engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new decay table takes four write packets of 16 entries (18 words each) and a packet with the
+pair count and the start (4 words), 76 words and five idle words between packets, so 81 ring
+cycles per engine. With 32 engines on one ring that is 2,592 ring cycles (51.8 us, 58,061 core
+cycles) for every engine's next head. A head must last at least that long for the table writes to
+overlap it completely: at 3,072 cycles per chunk, heads of at least 20 chunks. A head that reuses
+the stored table needs only the last packet (5 ring cycles per engine, 3,584 core cycles for 32
+engines), which any head of one pair covers. The workload run therefore writes the table once and
+reuses it for the following heads.
+
+Clocks, resets and modes
+------------------------
+
+========== ========== =============================== =========================================
+clock      port       period                          domain
+========== ========== =============================== =========================================
+clk        clk        0.8928 ns (1.12 GHz)            everything except the ring node
+ring_clk   ring_clk   20 ns (50 MHz), asynchronous    ring node
+========== ========== =============================== =========================================
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns (100 MHz) and ``scan_en``
+and ``test_mode`` are 1.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous to their clocks. Each passes through a
+two-stage synchronizer (``akepa_reset_sync``) in both directions, so the logic enters and leaves
+reset on its own clock edges. The synchronizer flip-flops have no reset and are not scanned.
+
+In the core domain the synchronized reset request starts a short pipeline. In the first cycle of
+the request, the ports' ready and valid outputs (``w_ready``, ``e_valid``) are forced low, and one
+cycle later the core logic enters synchronous reset. On release the core logic leaves reset first
+and the ports open one cycle later. The top's own logic and every tile leave reset through the same
+number of register stages (two after the first core reset register), so a reset pulse can never
+leave a tile running while the top is held, or the reverse. The ring domain works the same way for
+``ring_out_valid``.
+
+Effects of each reset alone:
+
+- ``rst_n``: every job, queued start, staged matrix, buffer pointer and sticky error is lost; the
+  west stream is not ready and the east stream not valid until the core has left reset; the
+  pending set (table and pair count) keeps its contents; the ring node answers requests with the
+  status *core in reset* while it sees the core reset; a request that is crossing when the core
+  leaves reset is acknowledged as refused and never carried out;
+- ``ring_rst_n``: the ring node drops any packet it is receiving and any response it is sending,
+  and ``ring_out_valid`` stays low; a crossing in progress completes in the core domain, and the
+  ring node starts no new crossing until the acknowledge of the old one has fallen.
+
+Minimum lengths: ``rst_n`` low for at least 4 cycles of ``clk``, ``ring_rst_n`` low for at least 4
+cycles of ``ring_clk``, with the clocks running. The core logic then sees at least two cycles of
+reset, which clears every control register and opens every clock gate, and the crossing needs no
+longer reset, because its core side refuses any request that it has not seen raised after reset.
+After power-up both resets must be applied.
+
+The first transfer after a reset can take place in the first cycle in which ``w_ready`` is high
+(west), ``e_valid`` is high (east), or, on the ring, in the first cycle after ``ring_rst_n`` has
+been high for three ``ring_clk`` edges.
+
+Crossing
+~~~~~~~~
+
+The ring node and the core registers meet in one four-phase request and acknowledge handshake
+(``akepa_sync`` synchronizers, two stages each way). The ring node holds the request (kind,
+address, word count and up to 16 data words) stable while the request is high. The core side
+copies the words one a cycle, raises the acknowledge with a status (done or refused) and a snapshot
+of the job status, and holds them until the request falls. The core side carries out a request only
+if it has seen the request low since it left reset; otherwise it acknowledges it as refused.
+
+The core refuses a write to the pending set while a start is queued, a start while a start is
+queued, and a start with a pair count of 0. Each refusal sets the sticky error bit.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every flip-flop except the synchronizers is a scan flip-flop (ASAP7 SDFH, which inverts), swapped
+and stitched by the project's own script. Each clock domain has its own chains: four in every tile,
+eight for the top's core logic and one for the ring node. A chain never ends on a synchronizer.
+Clock gates are ASAP7 integrated clock gates behind ``akepa_clock_gate``, or inserted by synthesis
+for register enables, and every gate's test enable is ``test_mode``. A gate's enable includes the
+synchronous reset, so registers behind a gate are reset too.
+
+Floorplan
+---------
+
+The block is about 976 x 256 um. From west to east: a 60 um column of west logic, the tile row, and
+a 45 um column of east logic. A row of five SRAMs lies along each of the north and south edges, 84
+um tall, with 10 um bands between the SRAM rows and the tile row.
+
+- Tiles lie in one row at the same height, with 5 um channels. Operand and drain pins sit on the
+  west and east edges in the same order and on the same tracks, bit ``k`` of ``op_in`` facing bit
+  ``k`` of ``op_out``, so the top routes straight wires across each channel.
+- SRAMs are placed R0 or MY only, pins toward their logic: the staging SRAMs at the west end (two
+  north, two south, pins west), the state and gradient SRAMs at the east end (three north, three
+  south, pins east, gradient nearest the east edge), each with a 12 um pin channel.
+- Pins: ``w_*`` on the west edge at the tile row's height, ``e_*`` on the east edge, the ring,
+  clocks, resets and test ports on the south edge, ``clk`` at its middle.
+- Clock: ``clk`` feeds a trunk along the south band to each tile's clock pin, at the middle of the
+  tile's south edge, balanced to the tile's insertion delay, with branches to the end columns. The
+  SRAM clock pins hang on the register tree. Adjacent tiles' clock pins are balanced within 10 ps.
+- Layers: tiles route signals on M1 to M6 and bring their supply up to M7 straps, which are their
+  power pins. The top routes signals on M1 to M7. M8 and M9 carry power only.
+
+The requirements' 4:1 outline and 52% top utilization agree only with the SRAMs turned through 90
+degrees, which ASAP7 does not allow for a macro and which would put the M4 pins on an edge that M4
+cannot reach. The outline follows the requirements, and the top's utilization, defined as (top
+cells + tile area) / (core area - SRAM and halo area), comes well below 52%. This miss is listed.
+
+Sizes and margins
+-----------------
+
+========================== ================= =====================================================
+item                       value             derivation
+========================== ================= =====================================================
+clock period               892.8 ps          1.12 GHz
+setup budget, flop to flop 865.8 ps          period less 27 ps uncertainty, before 5% derates
+bus bits across a tile     558               operand 396 (128 row, 256 column, 12 control),
+                                             drain 162 (160 values, 2 tag)
+tile bus latency           2 cycles          input and output register
+operand latency, 8 tiles   16 cycles         port to port, identical in every tile
+drain hold in a lane       at most 36        window arm 8 after the pass start, 28 request cycles
+                           cycles            before tile 7's
+tile hold margin           15 ps             tile-to-tile hold reads a few ps worse flat
+IR drop share              1.0% tile,        3% per rail shared between the levels
+                           2.0% top
+========================== ================= =====================================================
+
+The planned cell counts (26,000 per tile, 16,000 at the top) are restated from the first
+synthesis in the run records.

@@ -1,0 +1,25 @@
+// simulation model of the kit macro: a write replaces the word, and a read in the
+// same cycle returns the old word; a disabled cycle leaves unusable read data
+module fakeram7_256x256 (
+    output logic [255:0] rd_out,
+    input  logic [7:0]   addr_in,
+    input  logic         we_in,
+    input  logic [255:0] wd_in,
+    input  logic         clk,
+    input  logic         ce_in
+);
+
+    logic [255:0] memory [256];
+
+    always_ff @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                memory[addr_in] <= wd_in;
+            end
+            rd_out <= memory[addr_in];
+        end else begin
+            rd_out <= {8{32'hdead_beef}};
+        end
+    end
+
+endmodule
