@@ -7,7 +7,7 @@ module akepa_clock_gate (
 );
 
     // the gate opens in reset so that synchronous resets reach the registers behind it
-    ICGx1_ASAP7_75t_R cell (
+    ICGx1_ASAP7_75t_R icg (
         .CLK  (clk),
         .ENA  (enable | reset),
         .SE   (test_enable),
