@@ -88,9 +88,9 @@ follows the last pair of the previous one without a gap.
 item        beats     beat ``b`` carries
 =========== ========= =============================================================================
 matrix      512       position ``t = b / 8``, dimensions ``8g`` to ``8g+7`` with ``g = b % 8``;
-                      dimension ``8g + i`` in bits ``16i+15:16i`` (BF16)
+                      dimension ``8g + n`` in bits ``16n+15:16n`` (BF16)
 checkpoint  1,024     row ``i = b / 16``, columns ``4u`` to ``4u+3`` with ``u = b % 16``;
-                      column ``4u + i`` in bits ``32i+31:32i`` (FP32)
+                      column ``4u + n`` in bits ``32n+31:32n`` (FP32)
 =========== ========= =============================================================================
 
 The block accepts the first beat of a head only after a start is queued for it. ``w_ready`` is low
