@@ -1,5 +1,6 @@
 module akepa_lane (
     input  logic        clk,
+    input  logic        reset,
     input  logic [15:0] column_in,
     input  logic [15:0] row,
     input  logic [8:0]  exponent_sum,
@@ -48,6 +49,26 @@ module akepa_lane (
         term <= negative ? 34'd0 - {1'b0, aligned} : {1'b0, aligned};
     end
 
+    // each lane keeps its own copy of the loop's select and enable, because one register
+    // for the group fanned out to 160 mux inputs and cost 220 ps; keep stops synthesis
+    // from merging the copies
+    logic accumulate_term;
+    logic first_term;
+    logic last_term;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            accumulate_term <= 1'b0;
+            first_term <= 1'b0;
+            last_term <= 1'b0;
+        end else begin
+            accumulate_term <= accumulate;
+            first_term <= first;
+            last_term <= last;
+        end
+    end
+
     // accumulate, saturate and preload select
     // the loop closes in one cycle with no multicycle path, so nothing else joins this stage
     logic [39:0] preload;
@@ -56,18 +77,18 @@ module akepa_lane (
     logic [40:0] sum;
     logic [39:0] saturated;
 
-    assign base = first ? preload : accumulator;
+    assign base = first_term ? preload : accumulator;
     assign sum = {base[39], base} + {{7{term[33]}}, term};
     assign saturated = (sum[40] != sum[39]) ? {sum[40], {39{~sum[40]}}} : sum[39:0];
 
     always_ff @(posedge clk) begin
-        if (accumulate) begin
+        if (accumulate_term) begin
             accumulator <= saturated;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (accumulate && last) begin
+        if (accumulate_term && last_term) begin
             drain <= saturated;
         end
     end

@@ -100,8 +100,6 @@ module akepa_tile (
         logic        first_product;
         logic        last_product;
         logic        valid_term;
-        logic        first_term;
-        logic        last_term;
 
         assign preload_write[s] = take && window_load && (request_count == s[1:0]);
 
@@ -131,8 +129,6 @@ module akepa_tile (
                 first_product <= 1'b0;
                 last_product <= 1'b0;
                 valid_term <= 1'b0;
-                first_term <= 1'b0;
-                last_term <= 1'b0;
             end else begin
                 valid_operand <= valid_west;
                 first_operand <= first_west;
@@ -141,8 +137,6 @@ module akepa_tile (
                 first_product <= first_operand;
                 last_product <= last_operand;
                 valid_term <= valid_product;
-                first_term <= first_product;
-                last_term <= last_product;
             end
         end
 
@@ -152,12 +146,13 @@ module akepa_tile (
 
             akepa_lane mac (
                 .clk           (gated_clk),
+                .reset         (reset),
                 .column_in     (column_west[16*L+15:16*L]),
                 .row           (row_operand),
                 .exponent_sum  (exponent_operand),
-                .accumulate    (valid_term),
-                .first         (first_term),
-                .last          (last_term),
+                .accumulate    (valid_product),
+                .first         (first_product),
+                .last          (last_product),
                 .preload_write (preload_write[s]),
                 .preload_value (values_west[40*v+39:40*v]),
                 .drain         (drain_group[s][40*v+39:40*v])

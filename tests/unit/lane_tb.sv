@@ -6,6 +6,7 @@ module lane_tb;
 
     always #1 clk = ~clk;
 
+    logic        reset;
     logic [15:0] column_in;
     logic [15:0] row;
     logic [8:0]  exponent_sum;
@@ -18,6 +19,7 @@ module lane_tb;
 
     akepa_lane lane (
         .clk           (clk),
+        .reset         (reset),
         .column_in     (column_in),
         .row           (row),
         .exponent_sum  (exponent_sum),
@@ -42,11 +44,13 @@ module lane_tb;
             $fatal(1, "lane vectors missing");
         end
         $readmemh({directory, "/lane.hex"}, vectors, 0, count - 1);
+        reset = 1'b1;
         accumulate = 1'b0;
         first = 1'b0;
         last = 1'b1;
         preload_write = 1'b0;
         @(negedge clk);
+        reset = 1'b0;
         for (int c = 0; c < count + 4; c++) begin
             if (c >= 4) begin
                 if (drain !== vectors[c-4][39:0]) begin
@@ -59,8 +63,8 @@ module lane_tb;
             exponent_sum = (c >= 1 && c - 1 < count) ? vectors[c-1][92:84] : 9'd0;
             preload_write = (c >= 2 && c - 2 < count) ? vectors[c-2][80] : 1'b0;
             preload_value = (c >= 2 && c - 2 < count) ? vectors[c-2][79:40] : 40'd0;
-            accumulate = c >= 3 && c - 3 < count;
-            first = (c >= 3 && c - 3 < count) ? vectors[c-3][80] : 1'b0;
+            accumulate = c >= 2 && c - 2 < count;
+            first = (c >= 2 && c - 2 < count) ? vectors[c-2][80] : 1'b0;
             @(negedge clk);
         end
         $display("lane %0d positions, %0d errors", count, errors);
