@@ -96,10 +96,10 @@ module arith_tb;
             @(negedge clk);
         end
 
-        for (int i = 0; i < normalize_count + 2; i++) begin
-            if (i >= 2) begin
-                if (result !== normalize_vectors[i-2][31:0]) begin
-                    $error("normalize %010h X=%0d gives %08h, expected %08h", normalize_vectors[i-2][83:44], normalize_vectors[i-2][40:32], result, normalize_vectors[i-2][31:0]);
+        for (int i = 0; i < normalize_count + 3; i++) begin
+            if (i >= 3) begin
+                if (result !== normalize_vectors[i-3][31:0]) begin
+                    $error("normalize %010h X=%0d gives %08h, expected %08h", normalize_vectors[i-3][83:44], normalize_vectors[i-3][40:32], result, normalize_vectors[i-3][31:0]);
                     errors++;
                 end
             end

@@ -1,0 +1,205 @@
+module akepa_buffer (
+    input  logic         clk,
+    input  logic         reset,
+
+    // drain normalizer, one quarter of a row segment a cycle
+    input  logic         drain_quarter,
+    input  logic [1:0]   drain_group,
+    input  logic [127:0] drain_data,
+    input  logic         drain_write,
+    input  logic [7:0]   drain_address,
+    input  logic [31:0]  drain_exponents,
+
+    // preload reads
+    input  logic         preload_request,
+    input  logic [7:0]   preload_address,
+    output logic         preload_ready,
+
+    // checkpoint writes
+    input  logic         checkpoint_request,
+    input  logic [7:0]   checkpoint_address,
+    input  logic [511:0] checkpoint_data,
+    input  logic [31:0]  checkpoint_exponents,
+    output logic         checkpoint_ready,
+
+    // east reads
+    input  logic         east_request,
+    input  logic [7:0]   east_address,
+    output logic         east_grant,
+
+    output logic [511:0] read_data,
+    output logic [3:0]   produced,
+    output logic [3:0]   consumed,
+    output logic [255:0] exponents,
+
+    // both SRAMs of the buffer share enable, write and address
+    output logic         sram_enable,
+    output logic         sram_write,
+    output logic [7:0]   sram_address,
+    output logic [511:0] sram_write_data,
+    input  logic [511:0] sram_read_data
+);
+
+    function automatic logic [7:0] maximum(input logic [7:0] first, input logic [7:0] second);
+        return (first > second) ? first : second;
+    endfunction
+
+    // arbitration
+    // a checkpoint write waits while a drain segment is open, because the drain normalizer
+    // assembles its row segment in the write data register
+    logic drain_open;
+    logic preload_grant;
+    logic checkpoint_grant;
+    logic write_grant;
+    logic read_grant;
+    logic [7:0] grant_address;
+
+    assign preload_ready = ~drain_write;
+    assign checkpoint_ready = ~drain_write & ~drain_quarter & ~drain_open & ~preload_request;
+    assign preload_grant = preload_request & preload_ready;
+    assign checkpoint_grant = checkpoint_request & checkpoint_ready;
+    assign east_grant = east_request & ~drain_write & ~preload_request & ~checkpoint_grant;
+
+    assign write_grant = drain_write | checkpoint_grant;
+    assign read_grant = preload_grant | east_grant;
+
+    always_comb begin
+        if (drain_write) begin
+            grant_address = drain_address;
+        end else if (preload_request) begin
+            grant_address = preload_address;
+        end else if (checkpoint_grant) begin
+            grant_address = checkpoint_address;
+        end else begin
+            grant_address = east_address;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            drain_open <= 1'b0;
+        end else if (drain_quarter) begin
+            drain_open <= drain_group != 2'd3;
+        end
+    end
+
+    // sram inputs
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            sram_enable <= 1'b0;
+            sram_write <= 1'b0;
+        end else begin
+            sram_enable <= write_grant | read_grant;
+            sram_write <= write_grant;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (write_grant | read_grant) begin
+            sram_address <= grant_address;
+        end
+    end
+
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : write_quarter
+        always_ff @(posedge clk) begin
+            if (drain_quarter && drain_group == quarter) begin
+                sram_write_data[128*quarter +: 128] <= drain_data;
+            end else if (checkpoint_grant) begin
+                sram_write_data[128*quarter +: 128] <= checkpoint_data[128*quarter +: 128];
+            end
+        end
+    end
+
+    // read data
+    logic read_pending;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read_pending <= 1'b0;
+        end else begin
+            read_pending <= sram_enable & ~sram_write;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_pending) begin
+            read_data <= sram_read_data;
+        end
+    end
+
+    // row block pointers
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            produced <= 4'd0;
+            consumed <= 4'd0;
+        end else begin
+            if (write_grant && grant_address[4:0] == 5'd31) begin
+                produced <= produced + 4'd1;
+            end
+            if (east_grant && east_address[4:0] == 5'd31) begin
+                consumed <= consumed + 4'd1;
+            end
+        end
+    end
+
+    // block exponents
+    logic        update_valid;
+    logic [4:0]  update_block;
+    logic        update_load;
+    logic [31:0] update_exponents;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            update_valid <= 1'b0;
+        end else begin
+            update_valid <= write_grant;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (write_grant) begin
+            update_block <= {grant_address[7:5], grant_address[1:0]};
+            update_load <= grant_address[4:2] == 3'd0;
+            update_exponents <= drain_write ? drain_exponents : checkpoint_exponents;
+        end
+    end
+
+    logic       table_valid;
+    logic [4:0] table_block;
+    logic       table_load;
+    logic [7:0] segment_exponent;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            table_valid <= 1'b0;
+        end else begin
+            table_valid <= update_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (update_valid) begin
+            table_block <= update_block;
+            table_load <= update_load;
+            segment_exponent <= maximum(maximum(update_exponents[7:0], update_exponents[15:8]),
+                                        maximum(update_exponents[23:16], update_exponents[31:24]));
+        end
+    end
+
+    logic [7:0] exponent_table [32];
+    logic [7:0] current_exponent;
+
+    assign current_exponent = exponent_table[table_block];
+
+    always_ff @(posedge clk) begin
+        if (table_valid) begin
+            exponent_table[table_block] <= table_load ? segment_exponent
+                                                      : maximum(current_exponent, segment_exponent);
+        end
+    end
+
+    for (genvar block = 0; block < 32; block++) begin : exponent_flat
+        assign exponents[8*block +: 8] = exponent_table[block];
+    end
+
+endmodule
