@@ -366,13 +366,26 @@ Resets
 two-stage synchronizer (``akepa_reset_sync``) in both directions, so the logic enters and leaves
 reset on its own clock edges. The synchronizer flip-flops have no reset and are not scanned.
 
-In the core domain the synchronized reset request starts a short pipeline. In the first cycle of
-the request, the ports' ready and valid outputs (``w_ready``, ``e_valid``) are forced low, and one
-cycle later the core logic enters synchronous reset. On release the core logic leaves reset first
-and the ports open one cycle later. The top's own logic and every tile leave reset through the same
-number of register stages (two after the first core reset register), so a reset pulse can never
-leave a tile running while the top is held, or the reverse. The ring domain works the same way for
-``ring_out_valid``.
+In the core domain the synchronized reset request starts a short pipeline of registers (R0 to
+R3). Counted in ``clk`` edges after ``rst_n`` changes:
+
+===== ============================================== ==============================================
+edge  assertion                                      release
+===== ============================================== ==============================================
+2     request high, ``w_ready`` and ``e_valid`` low   request low
+3     R0                                             R0 low
+4     R1 and each tile's ``rst``                     R1 and tile ``rst`` low
+5     R2, the top's core reset                       R2 and the tiles' own reset register low
+6     top and tiles in reset from here               core logic runs
+7                                                    R3 low, ports open
+===== ============================================== ==============================================
+
+The top's own logic and every tile therefore leave reset through the same number of register
+stages (two after R0), so a reset pulse can never leave a tile running while the top is held, or
+the reverse. The ports are blocked from the first cycle of the request until one cycle after the
+logic has left reset, so no port accepts a transfer while the logic behind it is in reset. The
+ring domain works the same way for ``ring_out_valid``, with its logic in reset from the third
+``ring_clk`` edge and the first word handled at the fourth edge after release.
 
 Effects of each reset alone:
 
@@ -380,7 +393,9 @@ Effects of each reset alone:
   west stream is not ready and the east stream not valid until the core has left reset; the
   pending set (table and pair count) keeps its contents; the ring node answers requests with the
   status *core in reset* while it sees the core reset; a request that is crossing when the core
-  leaves reset is acknowledged as refused and never carried out;
+  leaves reset is acknowledged as refused and never carried out; a write whose words were being
+  copied when the reset came is acknowledged as refused and may have left some of its words in the
+  pending set, so the controller writes it again before the next start;
 - ``ring_rst_n``: the ring node drops any packet it is receiving and any response it is sending,
   and ``ring_out_valid`` stays low; a crossing in progress completes in the core domain, and the
   ring node starts no new crossing until the acknowledge of the old one has fallen.
