@@ -144,8 +144,9 @@ An accepted write crosses to the core, which then carries it out or refuses it. 
 in the status register. A controller keeps one request outstanding per block and waits until the
 status register no longer shows *crossing* before the next write.
 
-A packet whose valid falls before its last word is dropped by its target, which answers the words
-already seen with the status *malformed*.
+A packet whose valid falls before its last word, or that runs past its count, is dropped by its
+target: nothing is carried out and the status register's *malformed* bit is set. The words already
+answered keep their status.
 
 Registers
 ~~~~~~~~~
@@ -198,7 +199,9 @@ write in the same packet as a start           carried out in address order, so a
 (0x40 then 0x41)                              ``M`` and the start queues the new ``M``
 ``rst_n`` during a ring transfer              response *core in reset* while the node sees it;
                                               a write crossing at the core's reset exit is
-                                              refused and never carried out
+                                              refused and never carried out; a write cut by the
+                                              reset while its words were being copied is refused
+                                              and may have written some of them
 ``ring_rst_n`` during a ring transfer         the packet and its response are lost; a crossing
                                               in progress completes in the core domain
 east backpressure at a pass or phase boundary passes stall until the gradient or state rows that
