@@ -1,0 +1,434 @@
+module akepa_west_stream (
+    input  logic          clk,
+    input  logic          reset,
+    input  logic          port_block,
+    // west port
+    input  logic          w_valid,
+    output logic          w_ready,
+    input  logic [127:0]  w_data,
+    // job take
+    input  logic          start_queued,
+    output logic          start_take,
+    input  logic [1023:0] pending_table,
+    input  logic [15:0]   pending_pairs,
+    output logic          job_valid,
+    output logic [15:0]   job_pairs,
+    output logic [15:0]   job_decay,
+    input  logic          job_accept,
+    output logic          east_job_valid,
+    output logic [15:0]   east_job_pairs,
+    // staging writes, registered at the sram inputs by the caller
+    output logic          staging_write_valid,
+    output logic [1:0]    staging_write_select,
+    output logic [7:0]    staging_write_address,
+    output logic [255:0]  staging_write_data,
+    output logic [1:0]    staging_full,
+    input  logic [1:0]    staging_free,
+    output logic [127:0]  row_exponents,
+    output logic [127:0]  column_exponents,
+    // checkpoint beats toward the east end
+    output logic          checkpoint_valid,
+    output logic          checkpoint_slot,
+    output logic [7:0]    checkpoint_address,
+    output logic [1:0]    checkpoint_beat,
+    output logic [127:0]  checkpoint_data,
+    input  logic          checkpoint_credit,
+    input  logic [11:0]   consumed_row_blocks,
+    output logic          busy
+);
+
+    localparam logic [2:0] ITEM_KEY = 3'd0;
+    localparam logic [2:0] ITEM_CHECKPOINT = 3'd2;
+    localparam logic [2:0] ITEM_QUERY_ODD = 3'd3;
+    localparam logic [2:0] ITEM_GRADIENT_ODD = 3'd4;
+    localparam logic [2:0] ITEM_QUERY_EVEN = 3'd5;
+    localparam logic [2:0] ITEM_GRADIENT_EVEN = 3'd6;
+    localparam logic [2:0] CHECKPOINT_ENTRIES = 3'd4;
+
+    // input skid buffer
+    logic         input_push;
+    logic         input_pop;
+    logic         input_valid;
+    logic [127:0] input_data;
+    logic [1:0]   input_count;
+    logic [1:0]   input_count_next;
+    logic         ready_register;
+    logic [27:0]  port_beats_left;
+    logic [27:0]  port_beats_left_next;
+    logic         take;
+
+    assign w_ready = ready_register & ~port_block;
+    assign input_push = w_valid & w_ready;
+
+    akepa_fifo #(
+        .WIDTH (128),
+        .DEPTH (2)
+    ) input_buffer (
+        .clk        (clk),
+        .reset      (reset),
+        .push       (input_push),
+        .push_data  (w_data),
+        .pop        (input_pop),
+        .head_valid (input_valid),
+        .head_data  (input_data),
+        .count      (input_count)
+    );
+
+    // The port counts the beats of the taken head itself, so the first beat of the next
+    // head is refused until the stream has reached the head boundary and taken a start.
+    always_comb begin
+        port_beats_left_next = port_beats_left;
+        if (take) begin
+            port_beats_left_next = {pending_pairs, 12'd0};
+        end else if (input_push) begin
+            port_beats_left_next = port_beats_left - 28'd1;
+        end
+    end
+
+    assign input_count_next = input_count + {1'b0, input_push} - {1'b0, input_pop};
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            ready_register <= 1'b0;
+            port_beats_left <= 28'd0;
+        end else begin
+            ready_register <= (input_count_next < 2'd2) && (port_beats_left_next != 28'd0);
+            port_beats_left <= port_beats_left_next;
+        end
+    end
+
+    // stream position
+    logic        in_head;
+    logic [2:0]  item;
+    logic [9:0]  beat;
+    logic [15:0] pairs_left;
+    logic        pair_parity;
+    logic        phase_parity;
+    logic        is_checkpoint;
+    logic        is_row;
+    logic        is_key;
+    logic        item_done;
+    logic [5:0]  position;
+
+    assign is_checkpoint = (item == ITEM_CHECKPOINT);
+    assign is_row = (item == ITEM_KEY) || (item == ITEM_QUERY_ODD) || (item == ITEM_QUERY_EVEN);
+    assign is_key = (item == ITEM_KEY);
+    assign item_done = is_checkpoint ? (beat == 10'd1023) : (beat[8:0] == 9'd511);
+    assign position = beat[8:3];
+
+    // checkpoint admission
+    logic [2:0] checkpoint_credits;
+    logic [3:0] slot_consumed;
+    logic [3:0] slot_distance;
+    logic       checkpoint_admit;
+
+    assign slot_consumed = pair_parity ? consumed_row_blocks[7:4] : consumed_row_blocks[3:0];
+    assign slot_distance = {pair_parity, beat[9:7]} - slot_consumed;
+    assign checkpoint_admit = !slot_distance[3] && ((beat[1:0] != 2'd0) || (checkpoint_credits != 3'd0));
+
+    assign input_pop = input_valid && in_head
+                    && (is_checkpoint ? checkpoint_admit : !staging_full[phase_parity]);
+
+    // job take at a head boundary
+    logic [1023:0] active_table;
+
+    assign take = !in_head && start_queued && !job_valid && !port_block;
+
+    always_ff @(posedge clk) begin
+        if (take) begin
+            active_table <= pending_table;
+            job_pairs <= pending_pairs;
+            job_decay <= pending_table[1023:1008];
+            east_job_pairs <= pending_pairs;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            start_take <= 1'b0;
+            east_job_valid <= 1'b0;
+            job_valid <= 1'b0;
+        end else begin
+            start_take <= take;
+            east_job_valid <= take;
+            if (take) begin
+                job_valid <= 1'b1;
+            end else if (job_accept) begin
+                job_valid <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            in_head <= 1'b0;
+            item <= ITEM_KEY;
+            beat <= 10'd0;
+            pairs_left <= 16'd0;
+            pair_parity <= 1'b0;
+            phase_parity <= 1'b0;
+        end else if (take) begin
+            in_head <= 1'b1;
+            pairs_left <= pending_pairs;
+        end else if (input_pop) begin
+            beat <= item_done ? 10'd0 : beat + 10'd1;
+            if (item_done) begin
+                item <= (item == ITEM_GRADIENT_EVEN) ? ITEM_KEY : item + 3'd1;
+                if ((item == ITEM_CHECKPOINT) || (item == ITEM_GRADIENT_ODD) || (item == ITEM_GRADIENT_EVEN)) begin
+                    phase_parity <= !phase_parity;
+                end
+                if (item == ITEM_GRADIENT_EVEN) begin
+                    pair_parity <= !pair_parity;
+                    pairs_left <= pairs_left - 16'd1;
+                    in_head <= (pairs_left != 16'd1);
+                end
+            end
+        end
+    end
+
+    // weight and input rules
+    logic [5:0]   weight_index;
+    logic [15:0]  table_entry;
+    logic [15:0]  weight;
+    logic [127:0] clamped_matrix;
+    logic [127:0] clamped_checkpoint;
+
+    assign weight_index = is_key ? 6'd62 - position : position;
+    assign table_entry = active_table[16*weight_index +: 16];
+    assign weight = (is_key && (position == 6'd63)) ? 16'h3F80 : table_entry;
+
+    for (genvar i = 0; i < 8; i++) begin : clamp_bf16
+        logic [15:0] value;
+        assign value = input_data[16*i +: 16];
+        assign clamped_matrix[16*i +: 16] = (value[14:7] == 8'h00) ? 16'h0000
+                                          : (value[14:7] == 8'hFF) ? {value[15], 15'h7F7F}
+                                          : value;
+    end
+
+    for (genvar i = 0; i < 4; i++) begin : clamp_fp32
+        logic [31:0] value;
+        assign value = input_data[32*i +: 32];
+        assign clamped_checkpoint[32*i +: 32] = (value[30:23] == 8'h00) ? 32'h0000_0000
+                                              : (value[30:23] == 8'hFF) ? {value[31], 31'h7F7F_FFFF}
+                                              : value;
+    end
+
+    // clamped beat
+    logic         clamped_valid;
+    logic [127:0] clamped_data;
+    logic [15:0]  clamped_weight;
+    logic         clamped_scale;
+    logic         clamped_checkpoint_beat;
+    logic         clamped_row;
+    logic         clamped_pair;
+    logic         clamped_slot;
+    logic         clamped_column_done;
+    logic [9:0]   clamped_beat;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            clamped_valid <= 1'b0;
+        end else begin
+            clamped_valid <= input_pop;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (input_pop) begin
+            clamped_data <= is_checkpoint ? clamped_checkpoint : clamped_matrix;
+            clamped_weight <= weight;
+            clamped_scale <= is_row;
+            clamped_checkpoint_beat <= is_checkpoint;
+            clamped_row <= is_row;
+            clamped_pair <= phase_parity;
+            clamped_slot <= pair_parity;
+            clamped_column_done <= item_done && ((item == ITEM_GRADIENT_ODD) || (item == ITEM_GRADIENT_EVEN));
+            clamped_beat <= beat;
+        end
+    end
+
+    // decay scaling of q and k
+    logic [127:0] scaled_next;
+
+    for (genvar i = 0; i < 8; i++) begin : scale
+        logic [15:0] product;
+
+        akepa_bf16_scale multiplier (
+            .value   (clamped_data[16*i +: 16]),
+            .weight  (clamped_weight),
+            .product (product)
+        );
+
+        assign scaled_next[16*i +: 16] = clamped_scale ? product : clamped_data[16*i +: 16];
+    end
+
+    // scaled beat
+    logic         scaled_valid;
+    logic [127:0] scaled_data;
+    logic         scaled_checkpoint_beat;
+    logic         scaled_row;
+    logic         scaled_pair;
+    logic         scaled_slot;
+    logic         scaled_column_done;
+    logic [9:0]   scaled_beat;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            scaled_valid <= 1'b0;
+        end else begin
+            scaled_valid <= clamped_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (clamped_valid) begin
+            scaled_data <= scaled_next;
+            scaled_checkpoint_beat <= clamped_checkpoint_beat;
+            scaled_row <= clamped_row;
+            scaled_pair <= clamped_pair;
+            scaled_slot <= clamped_slot;
+            scaled_column_done <= clamped_column_done;
+            scaled_beat <= clamped_beat;
+        end
+    end
+
+    // beat pairing into staging words
+    logic         matrix_beat;
+    logic [127:0] half_word;
+
+    assign matrix_beat = scaled_valid && !scaled_checkpoint_beat;
+
+    always_ff @(posedge clk) begin
+        if (matrix_beat && !scaled_beat[0]) begin
+            half_word <= scaled_data;
+        end
+    end
+
+    assign staging_write_valid = matrix_beat && scaled_beat[0];
+    assign staging_write_select = {scaled_pair, !scaled_row};
+    assign staging_write_address = {scaled_beat[8:3], scaled_beat[2:1]};
+    assign staging_write_data = {scaled_data, half_word};
+
+    // checkpoint beats
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            checkpoint_valid <= 1'b0;
+        end else begin
+            checkpoint_valid <= scaled_valid && scaled_checkpoint_beat;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (scaled_valid && scaled_checkpoint_beat) begin
+            checkpoint_slot <= scaled_slot;
+            checkpoint_address <= scaled_beat[9:2];
+            checkpoint_beat <= scaled_beat[1:0];
+            checkpoint_data <= scaled_data;
+        end
+    end
+
+    // beat exponent
+    logic [7:0] beat_exponent_next;
+
+    always_comb begin
+        beat_exponent_next = 8'd0;
+        for (int i = 0; i < 8; i++) begin
+            if (scaled_data[16*i+7 +: 8] > beat_exponent_next) begin
+                beat_exponent_next = scaled_data[16*i+7 +: 8];
+            end
+        end
+    end
+
+    logic       exponent_valid;
+    logic [7:0] beat_exponent;
+    logic [5:0] exponent_position;
+    logic [2:0] exponent_group;
+    logic       exponent_row;
+    logic       exponent_pair;
+    logic       exponent_column_done;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            exponent_valid <= 1'b0;
+        end else begin
+            exponent_valid <= matrix_beat;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (matrix_beat) begin
+            beat_exponent <= beat_exponent_next;
+            exponent_position <= scaled_beat[8:3];
+            exponent_group <= scaled_beat[2:0];
+            exponent_row <= scaled_row;
+            exponent_pair <= scaled_pair;
+            exponent_column_done <= scaled_column_done;
+        end
+    end
+
+    // group exponents, restarted by position 0 of each matrix
+    for (genvar p = 0; p < 2; p++) begin : pair_exponents
+        for (genvar g = 0; g < 8; g++) begin : group
+            logic [7:0] row_group;
+            logic [7:0] column_group;
+            logic       hit;
+
+            assign hit = exponent_valid && (exponent_pair == p[0]) && (exponent_group == g[2:0]);
+
+            always_ff @(posedge clk) begin
+                if (hit && exponent_row && ((exponent_position == 6'd0) || (beat_exponent > row_group))) begin
+                    row_group <= beat_exponent;
+                end
+                if (hit && !exponent_row && ((exponent_position == 6'd0) || (beat_exponent > column_group))) begin
+                    column_group <= beat_exponent;
+                end
+            end
+
+            assign row_exponents[64*p + 8*g +: 8] = row_group;
+            assign column_exponents[64*p + 8*g +: 8] = column_group;
+        end
+    end
+
+    // staging pair state
+    logic checkpoint_wait;
+    logic checkpoint_pair;
+    logic checkpoint_done;
+
+    assign checkpoint_done = checkpoint_wait && (checkpoint_credits == CHECKPOINT_ENTRIES);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            checkpoint_credits <= CHECKPOINT_ENTRIES;
+            checkpoint_wait <= 1'b0;
+            checkpoint_pair <= 1'b0;
+        end else begin
+            checkpoint_credits <= checkpoint_credits
+                                - {2'd0, input_pop && is_checkpoint && (beat[1:0] == 2'd0)}
+                                + {2'd0, checkpoint_credit};
+            if (input_pop && is_checkpoint && item_done) begin
+                checkpoint_wait <= 1'b1;
+                checkpoint_pair <= phase_parity;
+            end else if (checkpoint_done) begin
+                checkpoint_wait <= 1'b0;
+            end
+        end
+    end
+
+    for (genvar p = 0; p < 2; p++) begin : pair_state
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                staging_full[p] <= 1'b0;
+            end else if (staging_free[p]) begin
+                staging_full[p] <= 1'b0;
+            end else if ((exponent_valid && exponent_column_done && (exponent_pair == p[0]))
+                      || (checkpoint_done && (checkpoint_pair == p[0]))) begin
+                staging_full[p] <= 1'b1;
+            end
+        end
+    end
+
+    assign busy = in_head || input_valid || clamped_valid || scaled_valid || exponent_valid
+               || checkpoint_valid || checkpoint_wait || (checkpoint_credits != CHECKPOINT_ENTRIES)
+               || job_valid || east_job_valid;
+
+endmodule
