@@ -1,0 +1,194 @@
+Akepa-LAB testbench
+===================
+
+The top-level testbench ``akepa_tb`` instantiates ``akepa`` once as ``dut`` and checks it from
+its ports alone. It drives the west stream from a test case, checks every east beat against the
+expected stream of the same case, and acts as the controller of the register ring. ``scan_en``,
+``test_mode`` and ``scan_in`` are tied to 0. The bench sets no parameters of the design, uses no
+DPI and writes no files. One build serves every run, and the run is chosen by plusargs.
+
+Clocks and sampling
+-------------------
+
+``clk`` runs at the period given by ``+period_ns``. ``ring_clk`` runs at 20 ns, and its phase
+against ``clk`` is derived from ``+seed``. All inputs are driven and all outputs sampled at falling
+edges. A beat therefore counts as moved when valid and ready are both high at a falling edge,
+because both hold until the next rising edge. Resets are changed a fraction of a cycle after
+a falling edge and never on a rising edge, so the bench counts the same edges as the synchronizers.
+
+Test cases
+----------
+
+The expected streams come from the reference model's test cases in ``tests/cases/<case>/``.
+
+============== =============================================================================
+file           contents
+============== =============================================================================
+west.hex       one 128-bit west beat a line
+east.hex       the expected east beats, in order
+ring.hex       request packets, each word as ``1hhhh`` and a line ``00000`` after each packet
+release.hex    the number of accepted west beats before each packet may be sent
+count.hex      the numbers of west beats, east beats and packets
+============== =============================================================================
+
+A missing file, a count that does not match its file, or a packet that is not a request to this
+node with hop count 0 fails the run before any clock starts.
+
+Checks in every run
+-------------------
+
+East stream
+~~~~~~~~~~~
+
+Every east beat is compared with the next expected beat. A mismatch prints the beat number, the
+state, the row and the columns and stops the run through ``$error``. A beat after the last expected
+one fails, and a run passes only once every expected beat has arrived. A beat that is valid and
+not taken must stay valid with unchanged data in the next cycle, except around a core reset.
+
+Resets at the ports
+~~~~~~~~~~~~~~~~~~~
+
+``w_ready`` and ``e_valid`` must be low in every cycle from the second rising edge of ``clk``
+after ``rst_n`` falls to the third rising edge after it rises. ``ring_out_valid`` must be low over the same
+window in the ring domain. After a core reset no west beat may be accepted before a start has been
+sent again.
+
+Ring responses
+~~~~~~~~~~~~~~
+
+The controller sends one queued word a ring cycle. The response to each request word must appear
+on ``ring_out`` exactly one ring cycle later, plus the modelled ring delay of the run. It must carry
+the header with the response bit set and hop count 0, the unchanged word count, a status from the
+set allowed for that packet, and a write's data words echoed. Any other valid word on ``ring_out``
+fails the run. Status reads may be answered with *accepted* or *core in reset*. A packet sent to
+another node, or a response from another node, must come back word for word, with only a
+request's hop count decreased by one.
+
+Before every write the controller sends status reads back to back, with one idle word between
+them, and sends the write after the first answer that shows neither *crossing* nor *core in reset*.
+The packets of ``ring.hex`` are sent in order, each once its release count of west beats has been
+accepted.
+
+End of run
+~~~~~~~~~~
+
+After the last east beat the bench writes register 0x43 to refresh the snapshot and reads the
+status register. *Last refused*, *sticky error*, *start queued*, *running* and *malformed* must all
+be clear.
+
+Watchdog
+~~~~~~~~
+
+A run fails after 100,000 ``clk`` cycles without a stream beat or a completed ring response, or
+after 3,000,000 ``clk`` cycles in all.
+
+Runs
+----
+
+Source and sink are always valid and ready unless the run says otherwise.
+
+============ ========== ==================================================================
+test         case       stimulus and checks
+============ ========== ==================================================================
+workload     workload   Three heads of eight chunks with the table written once. A delay of
+                        31 ring cycles between ``ring_out`` and the controller models the other
+                        engines on the ring. Prints the figure below.
+west_stall   small      ``w_valid`` drops at random, for stretches of 200 to 700 cycles, before
+                        the first beat of every item and after an odd beat in the middle of
+                        every item.
+east_stall   small      ``e_ready`` is low before the first beat of every state (every 1,024
+                        beats), twice inside every state, at random, and for stretches of 200 to
+                        800 cycles.
+stall        small      The patterns of west_stall and east_stall together.
+core_reset   small      Three ``rst_n`` pulses while the west and east streams move: 4 cycles,
+                        300 cycles with a status read that must show the core reset, and 4
+                        cycles placed 6 ps before a ``clk`` edge with ``w_valid`` high. After
+                        each pulse the case restarts from its first packet and first beat, with
+                        ``w_valid`` held high so that the first cycle with ``w_ready`` high moves
+                        a beat. East beats before a pulse must match a prefix of the stream.
+ring_reset   small      Three ``ring_rst_n`` pulses of 4 ring cycles while the job runs. The
+                        first cuts a packet that would rewrite the pair count and queue a start,
+                        which must be dropped. The second comes during the crossing of a sticky
+                        error clear, which must still reach the core. The third comes while the
+                        ring is idle and is followed by a write in the first allowed ring cycle.
+both_resets  small      Random inputs with both resets high for 20 to 320 cycles, then both
+                        resets together at their minimum lengths, then the whole case.
+reset_sweep  small      The pending set is written without a start. In each of 100 repetitions
+                        a start packet is sent and a 4-cycle ``rst_n`` pulse is placed at one of
+                        ten points 2 ns apart in each of the first ten ring cycles from its
+                        header. A start that was refused by the node or the core must start no
+                        job, and a start carried out must start exactly one, which must produce
+                        the whole stream. The run fails unless both outcomes occur.
+ring_meet    small      Malformed requests that must write nothing: a packet cut short, a write
+                        to address 0x50, a write of count 0, a write running past 0x43, and
+                        reads at 0x81 or of count 2. A start request for another node and a
+                        response from another node, which must pass with only the request's hop
+                        count decreased. A command write with bit 0 clear, a start behind a
+                        crossing write (*busy*, not carried out), a status read behind a write,
+                        a start in one packet from table entry 0x32 through 0x41, a start while
+                        a job runs (queued), a start while one is queued and
+                        writes of the table and of ``M`` while a start is queued (refused,
+                        sticky error set, nothing written), and the sticky error clear with bit
+                        0 clear and then set. The two queued jobs must produce the case twice.
+numerics     numerics   The whole case.
+table        table      The whole case, with a start while a job runs and a new table written
+                        during a head.
+============ ========== ==================================================================
+
+Figure
+~~~~~~
+
+The workload run prints ``FIGURE cycles_per_chunk N``. ``N`` is the number of ``clk`` cycles from
+the cycle in which the header of the first ring write is sent to the cycle of the last east beat,
+divided by the number of chunks (2 for every 4,096 west beats, 24 in this case) and rounded up. The
+run fails if ``N`` is above 3,600.
+
+Results
+-------
+
+Each run was measured at ``+period_ns=0.8928``. The plusargs in the table are the list of runs for
+sign-off.
+
+============ ============================================== ======== ===============
+run          plusargs                                       time (s) result
+============ ============================================== ======== ===============
+workload     ``+test=workload``                             1.1      pass, N = 3484
+west_stall   ``+test=west_stall +seed=1``                   0.2      pass
+east_stall   ``+test=east_stall +seed=2``                   0.2      pass
+core_reset   ``+test=core_reset +seed=3``                   0.3      pass
+ring_reset   ``+test=ring_reset +seed=4``                   0.2      pass
+both_resets  ``+test=both_resets +seed=5``                  0.2      pass
+             ``+verilator+rand+reset+2 +verilator+seed+5``
+reset_sweep  ``+test=reset_sweep``                          2.4      pass
+ring_meet    ``+test=ring_meet``                            0.2      pass
+stall        ``+test=stall +seed=6``                        0.2      pass
+core_reset   ``+test=core_reset +seed=7``                   0.3      pass
+numerics     ``+test=numerics``                             0.3      pass
+table        ``+test=table``                                0.2      pass
+============ ============================================== ======== ===============
+
+The twelve runs take about 5 s together. In the workload run the five table and start packets
+take 5,130 cycles from the first ring write to the first west beat, and the three heads then take
+3,270 cycles per chunk. In the reset sweep 31 starts were carried out, 65 were carried out and then
+cleared by the reset, and 4 were refused by the core.
+
+Running locally
+---------------
+
+Build once from the project root.
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 3 --top-module akepa_tb -Mdir build/bench/obj -o akepa_tb \
+       tb/akepa_tb.sv tb/fakeram7_256x256.sv tb/cells/ICGx1_ASAP7_75t_R.sv rtl/*.sv
+
+Run each entry from the project root with the clock period last.
+
+.. code-block:: sh
+
+   build/bench/obj/akepa_tb +test=core_reset +seed=3 +period_ns=0.8928
+
+The bench prints ``BENCH PASS`` as its last line, before the simulator's own closing report. A
+failure prints ``BENCH FAIL`` and the reason. ``+case=<name>`` runs a test on another case and
+``+case_dir=<folder>`` reads the cases from another folder. ``+verbose`` prints every ring word
+and every repetition of the reset sweep.
