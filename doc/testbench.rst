@@ -49,9 +49,10 @@ Resets at the ports
 ~~~~~~~~~~~~~~~~~~~
 
 ``w_ready`` and ``e_valid`` must be low in every cycle from the second rising edge of ``clk``
-after ``rst_n`` falls to the third rising edge after it rises. ``ring_out_valid`` must be low over the same
-window in the ring domain. After a core reset no west beat may be accepted before a start has been
-sent again.
+after ``rst_n`` falls to the seventh rising edge after it rises, where the ports open.
+``ring_out_valid`` must be low from the second rising edge of ``ring_clk`` after ``ring_rst_n``
+falls to the fourth rising edge after it rises, where the first word is handled. After a core
+reset no west beat may be accepted before a start has been sent again.
 
 Ring responses
 ~~~~~~~~~~~~~~
@@ -119,17 +120,17 @@ reset_sweep  small      The pending set is written without a start. In each of 1
                         header. A start that was refused by the node or the core must start no
                         job, and a start carried out must start exactly one, which must produce
                         the whole stream. The run fails unless both outcomes occur.
-ring_meet    small      Malformed requests that must write nothing: a packet cut short, a write
-                        to address 0x50, a write of count 0, a write running past 0x43, and
-                        reads at 0x81 or of count 2. A start request for another node and a
-                        response from another node, which must pass with only the request's hop
-                        count decreased. A command write with bit 0 clear, a start behind a
-                        crossing write (*busy*, not carried out), a status read behind a write,
-                        a start in one packet from table entry 0x32 through 0x41, a start while
-                        a job runs (queued), a start while one is queued and
-                        writes of the table and of ``M`` while a start is queued (refused,
-                        sticky error set, nothing written), and the sticky error clear with bit
-                        0 clear and then set. The two queued jobs must produce the case twice.
+ring_meet    small      Malformed requests that must write nothing: a packet cut short, a write to
+                        address 0x50, a write of count 0, a write running past 0x43, a start
+                        packet longer than its count, and reads at 0x81 or of count 2. A start
+                        request for another node and a response from another node, which must pass
+                        with only the request's hop count decreased. A command write with bit 0
+                        clear, a start behind a crossing write (*busy*, not carried out), a status
+                        read behind a write, a start in one packet from table entry 0x32 through
+                        0x41, a start while a job runs (queued), a start while one is queued and
+                        writes of the table and of ``M`` while a start is queued (refused, sticky
+                        error set, nothing written), and the sticky error clear with bit 0 clear
+                        and then set. The two queued jobs must produce the case twice.
 numerics     numerics   The whole case.
 table        table      The whole case, with a start while a job runs and a new table written
                         during a head.
@@ -146,20 +147,20 @@ run fails if ``N`` is above 3,600.
 Results
 -------
 
-Each run was measured at ``+period_ns=0.8928``. The plusargs in the table are the list of runs for
-sign-off.
+Each run was measured at ``+period_ns=0.8928`` with the plusargs of the sign-off list. The local
+both_resets run added Verilator's random initial state, which the sign-off list may carry as well.
 
 ============ ============================================== ======== ===============
 run          plusargs                                       time (s) result
 ============ ============================================== ======== ===============
-workload     ``+test=workload``                             1.1      pass, N = 3484
+workload     ``+test=workload``                             1.0      pass, N = 3452
 west_stall   ``+test=west_stall +seed=1``                   0.2      pass
 east_stall   ``+test=east_stall +seed=2``                   0.2      pass
 core_reset   ``+test=core_reset +seed=3``                   0.3      pass
 ring_reset   ``+test=ring_reset +seed=4``                   0.2      pass
 both_resets  ``+test=both_resets +seed=5``                  0.2      pass
              ``+verilator+rand+reset+2 +verilator+seed+5``
-reset_sweep  ``+test=reset_sweep``                          2.4      pass
+reset_sweep  ``+test=reset_sweep``                          2.2      pass
 ring_meet    ``+test=ring_meet``                            0.2      pass
 stall        ``+test=stall +seed=6``                        0.2      pass
 core_reset   ``+test=core_reset +seed=7``                   0.3      pass
@@ -169,7 +170,7 @@ table        ``+test=table``                                0.2      pass
 
 The twelve runs take about 5 s together. In the workload run the five table and start packets
 take 5,130 cycles from the first ring write to the first west beat, and the three heads then take
-3,270 cycles per chunk. In the reset sweep 31 starts were carried out, 65 were carried out and then
+3,238 cycles per chunk. In the reset sweep 31 starts were carried out, 65 were carried out and then
 cleared by the reset, and 4 were refused by the core.
 
 Running locally
