@@ -93,7 +93,8 @@ checkpoint  1,024     row ``i = b / 16``, columns ``4u`` to ``4u+3`` with ``u = 
                       column ``4u + n`` in bits ``32n+31:32n`` (FP32)
 =========== ========= =============================================================================
 
-The block accepts the first beat of a head only after a start is queued for it. ``w_ready`` is low
+The block accepts the first beat of a head only after the west stream unit has taken a queued start
+for it, which it does as soon as it has staged the previous head's last matrix. ``w_ready`` is low
 while the buffer that the next beat goes to is still in use, while no start is queued at a head
 boundary, and while the core is in reset.
 

@@ -46,8 +46,8 @@ Jobs
 ~~~~
 
 A job is one head. Its pair count ``M`` and decay table are written over the register ring into
-a pending set, and a start command queues the job. The west stream unit takes a queued job when it
-begins the job's first matrix. It copies the table for its own decay scaling and passes ``M`` and
+a pending set, and a start command queues the job. The west stream unit takes a queued job as soon
+as it has staged the last matrix of the previous job (at once after reset). It copies the table for its own decay scaling and passes ``M`` and
 ``g64`` to the sequencer, which takes them when it begins the job's first phase, and to the east
 stream unit. The pending set is free again once the west stream unit has taken the job, so the
 next head's ring writes, the next head's staging and the current head's last phases and ``dS[0]``
