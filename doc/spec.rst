@@ -404,7 +404,8 @@ Minimum lengths: ``rst_n`` low for at least 4 cycles of ``clk``, ``ring_rst_n`` 
 cycles of ``ring_clk``, with the clocks running. The core logic then sees at least two cycles of
 reset, which clears every control register and opens every clock gate, and the crossing needs no
 longer reset, because its core side refuses any request that it has not seen raised after reset.
-After power-up both resets must be applied.
+After power-up both resets must be applied together, and ``rst_n`` must be released no earlier than
+``ring_rst_n``, so that the crossing's ring side is known before the core side leaves reset.
 
 The first transfer after a reset can take place in the first cycle in which ``w_ready`` is high
 (west), ``e_valid`` is high (east), or, on the ring, in the first cycle after ``ring_rst_n`` has

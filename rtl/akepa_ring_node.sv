@@ -187,8 +187,9 @@ module akepa_ring_node (
     end
 
     // crossing request
-    // the request and its data are not reset, because a crossing in progress must complete
-    // through a ring reset. A write that ends while the acknowledge is still high waits in launch.
+    // a ring reset drops the request, and the core side still completes a copy it has begun;
+    // the held data is not reset. A write that ends while the acknowledge is still high waits
+    // in launch.
     always_ff @(posedge clk) begin
         if (reset) begin
             launch <= 1'b0;
@@ -198,7 +199,9 @@ module akepa_ring_node (
     end
 
     always_ff @(posedge clk) begin
-        if (acknowledge) begin
+        if (reset) begin
+            request <= 1'b0;
+        end else if (acknowledge) begin
             request <= 1'b0;
         end else if (write_accepted | launch) begin
             request <= 1'b1;
