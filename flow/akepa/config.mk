@@ -1,0 +1,70 @@
+export DESIGN_NAME = akepa
+export DESIGN_NICKNAME = akepa
+export PLATFORM = asap7
+
+# the tile as a macro, from its abstract
+TILE_VIEWS = build/flow/akepa_tile/results/asap7/akepa_tile/base
+SRAM_VIEWS = $(FLOW_HOME)/platforms/asap7
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(filter-out rtl/akepa_tile.sv rtl/akepa_lane.sv rtl/akepa_clock_gate.sv,$(sort $(wildcard rtl/*.sv)))
+export SYNTH_BLACKBOXES = akepa_tile
+export SDC_FILE = flow/akepa.flow.sdc
+export SYNTH_SCRIPT = flow/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 892.8
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/fakeram7_256x256.lef $(TILE_VIEWS)/akepa_tile.lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/NLDM/fakeram7_256x256.lib $(TILE_VIEWS)/akepa_tile_slow.lib
+
+# corners
+# fakeram7_256x256 has one view, which serves both corners under its 10% derate.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_VIEWS)/lib/NLDM/fakeram7_256x256.lib \
+  $(TILE_VIEWS)/akepa_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_VIEWS)/lib/NLDM/fakeram7_256x256.lib \
+  $(TILE_VIEWS)/akepa_tile_fast.lib
+
+# floorplan
+# 976 x 256 um: two rows of 84 um SRAMs along north and south, 10 um bands and the 64.8 um tile
+# row between them. The core is inset by 1.08 um (4 rows), because rails on the die edge left
+# the short rows between the SRAMs off the grid.
+export DIE_AREA = 0 0 976 256
+export CORE_AREA = 1.08 1.08 974.916 254.88
+export MACRO_PLACEMENT_TCL = flow/akepa/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+# rows stop 2.7 um from a macro, so the 5.18 um channels between tiles hold no cells
+export MACRO_ROWS_HALO_X = 2.7
+export MACRO_ROWS_HALO_Y = 2
+# The floorplan's timing repair had not finished after ten minutes on the 77,000 cells of the
+# first netlist, so synthesis buffers are removed there and placement repairs instead.
+export REMOVE_ABC_BUFFERS = 1
+export FOOTPRINT_TCL = flow/akepa/pins.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export SCAN_EXCLUDE = *_sync.stage1* *_sync.stage2*
+export PDN_TCL = flow/akepa/pdn.tcl
+export PDN_M5_STRAPS = 0.12 0.072 5.4 0.3
+export PDN_M6_STRAPS = 0.288 0.096 5.4 0.513
+export PDN_M7_STRAPS = 0.544 0.544 10.8 2.16
+export PDN_M8_STRAPS = 1.6 1.6 21.6 4.32
+export PDN_M9_STRAPS = 1.6 1.6 21.6 4.32
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+export SCAN_CHAINS = clk 32 8 ring_clk 40 1
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = flow/akepa.flow.sdc
+export POST_CTS_TCL = flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# reports
+export FUNC_SDC = flow/akepa.func.sdc

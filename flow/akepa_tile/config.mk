@@ -1,0 +1,52 @@
+export DESIGN_NAME = akepa_tile
+export DESIGN_NICKNAME = akepa_tile
+export PLATFORM = asap7
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = rtl/akepa_tile.sv rtl/akepa_lane.sv rtl/akepa_clock_gate.sv
+export SDC_FILE = flow/akepa_tile.flow.sdc
+export SYNTH_SCRIPT = flow/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 892.8
+export CORNER = WC
+# LVT gives the flops and clock buffers; RVT is loaded for the ICGx1_ASAP7_75t_R that the RTL names
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# floorplan
+# Synthesis gave 3,581 um2 of cells, so 58% utilization asks for 6,174 um2 of core.
+# A die of 64.8 um (240 rows of 0.27 um) less 4 rows at each edge leaves a core 62.64 um tall,
+# and 6,174 / 62.64 = 98.57 um. The die is rounded to 100.656 um (233 times 0.432 um, the common
+# step of sites and M5 tracks), which leaves a core 98.496 um wide and 58.0% utilization.
+# Eight tiles with 5.18 um channels take 842 um of the 871 um tile row at the top.
+export DIE_AREA = 0 0 100.656 64.8
+export CORE_AREA = 1.08 1.08 99.576 63.72
+export FOOTPRINT_TCL = flow/akepa_tile/pins.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export PDN_TCL = flow/akepa_tile/pdn.tcl
+export PDN_M5_STRAPS = 0.12 0.072 5.4 0.3
+export PDN_M6_STRAPS = 0.288 0.096 5.4 0.513
+export PDN_M7_STRAPS = 0.544 0.544 10.8 2.16
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.70
+export SCAN_CHAINS = clk 0 4
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = flow/akepa_tile.flow.sdc
+export POST_CTS_TCL = flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# reports
+export FUNC_SDC = flow/akepa_tile.func.sdc
