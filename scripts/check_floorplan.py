@@ -193,6 +193,28 @@ def check_placement(block, target, settings):
                 fail(f"keep-outs: {other.getName()} lies in the pin channel of {macro.getName()}")
 
 
+def check_macros_and_supplies(block):
+    die = block.getDieArea()
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    for index, macro in enumerate(macros):
+        box = macro.getBBox()
+        if box.xMin() < die.xMin() or box.xMax() > die.xMax() or box.yMin() < die.yMin() or box.yMax() > die.yMax():
+            fail(f"macros: {macro.getName()} lies outside the die")
+        for other in macros[index + 1:]:
+            other_box = other.getBBox()
+            if box.xMin() < other_box.xMax() and box.xMax() > other_box.xMin() \
+                    and box.yMin() < other_box.yMax() and box.yMax() > other_box.yMin():
+                fail(f"macros: {macro.getName()} overlaps {other.getName()}")
+
+    unconnected = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+                unconnected.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    if unconnected:
+        fail(f"supplies: {len(unconnected)} supply pins on no net, first {unconnected[0]}")
+
+
 def scan_loads(net, blocks=False):
     """Scan inputs and scan_out ports that a net reaches through buffers and inverters, and block pins if asked."""
     found = []
@@ -265,6 +287,7 @@ def main(config, database):
     check_layers(block, target)
     check_pins(block, target)
     check_placement(block, target, settings)
+    check_macros_and_supplies(block)
     check_scan(block, target, settings)
     print(f"{len(problems)} problems" if problems else "floorplan and scan targets met")
     return 1 if problems else 0

@@ -59,6 +59,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export SCAN_CHAINS = clk 32 8 ring_clk 40 1
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -41,6 +41,7 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.70
 export SCAN_CHAINS = clk 0 4
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
