@@ -67,7 +67,7 @@
       "+test=east_stall +seed=2",
       "+test=core_reset +seed=3",
       "+test=ring_reset +seed=4",
-      "+test=both_resets +seed=5",
+      "+test=both_resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_sweep",
       "+test=ring_meet",
       "+test=stall +seed=6",

@@ -10,7 +10,10 @@ DPI and writes no files. One build serves every run, and the run is chosen by pl
 Clocks and sampling
 -------------------
 
-``clk`` runs at the period given by ``+period_ns``. ``ring_clk`` runs at 20 ns, and its phase
+``clk`` runs at the period given by ``+period_ns``, except in the table run, where it runs at
+25 ns whatever ``+period_ns`` says. The clocks are asynchronous and the specification fixes no ratio
+between them, and only a core clock slower than the ring clock lets a ring packet reach the node
+while the core is still copying the previous write. ``ring_clk`` runs at 20 ns, and its phase
 against ``clk`` is derived from ``+seed``. All inputs are driven and all outputs sampled at falling
 edges. A beat therefore counts as moved when valid and ready are both high at a falling edge,
 because both hold until the next rising edge. Resets are changed a fraction of a cycle after
@@ -33,6 +36,13 @@ count.hex      the numbers of west beats, east beats and packets
 
 A missing file, a count that does not match its file, or a packet that is not a request to this
 node with hop count 0 fails the run before any clock starts.
+
+The first head of the numerics case plants small sums in phase B, whose preload is zero. In
+``dO[1]``, columns 1, 21 and 45 are zero except at position 5, where a row operand of 1.0 meets an
+element about 2^-29 below the pass bound. This leaves accumulators of 5, 1 and -6 in rows 0, 9
+and 18, all in value slot 1 of the drain bus (lanes 1, 5 and 13), so the drain normalizer must
+find a leading one at bits 2 and 0. The generator fails unless the expected east values of
+``dS[1]`` are exactly these accumulators converted.
 
 Checks in every run
 -------------------
@@ -125,15 +135,20 @@ ring_meet    small      Malformed requests that must write nothing: a packet cut
                         packet longer than its count, and reads at 0x81 or of count 2. A start
                         request for another node and a response from another node, which must pass
                         with only the request's hop count decreased. A command write with bit 0
-                        clear, a start behind a crossing write (*busy*, not carried out), a status
-                        read behind a write, a start in one packet from table entry 0x32 through
-                        0x41, a start while a job runs (queued), a start while one is queued and
-                        writes of the table and of ``M`` while a start is queued (refused, sticky
-                        error set, nothing written), and the sticky error clear with bit 0 clear
-                        and then set. The two queued jobs must produce the case twice.
+                        clear, and a start with ``M = 0`` in one packet from entry 0x38 through
+                        0x41 with entry 0x39 even (refused, sticky error set, nothing written),
+                        followed by an error clear. A start behind a crossing write (*busy*, not
+                        carried out), a status read behind a write, a start in one packet from
+                        table entry 0x32 through 0x41, a start while a job runs (queued), a start
+                        while one is queued and writes of the table and of ``M`` while a start is
+                        queued (refused, sticky error set, nothing written), and the sticky error
+                        clear with bit 0 clear and then set. The two queued jobs must produce the
+                        case twice.
 numerics     numerics   The whole case.
-table        table      The whole case, with a start while a job runs and a new table written
-                        during a head.
+table        table      The whole case at a ``clk`` period of 25 ns, with a start while a job
+                        runs and a new table written during a head. Each write is followed, after
+                        one idle word, by a copy with bit 6 of every data word inverted, which
+                        must be answered *busy* and must change nothing.
 ============ ========== ==================================================================
 
 Figure
@@ -147,31 +162,63 @@ run fails if ``N`` is above 3,600.
 Results
 -------
 
-Each run was measured at ``+period_ns=0.8928`` with the plusargs of the sign-off list. The local
-both_resets run added Verilator's random initial state, which the sign-off list may carry as well.
+Each run was measured at ``+period_ns=0.8928`` (the table run at 25 ns) with the plusargs of the
+sign-off list. The both_resets run starts from Verilator's random initial state.
 
 ============ ============================================== ======== ===============
 run          plusargs                                       time (s) result
 ============ ============================================== ======== ===============
-workload     ``+test=workload``                             1.0      pass, N = 3452
+workload     ``+test=workload``                             1.3      pass, N = 3452
 west_stall   ``+test=west_stall +seed=1``                   0.2      pass
 east_stall   ``+test=east_stall +seed=2``                   0.2      pass
 core_reset   ``+test=core_reset +seed=3``                   0.3      pass
 ring_reset   ``+test=ring_reset +seed=4``                   0.2      pass
 both_resets  ``+test=both_resets +seed=5``                  0.2      pass
              ``+verilator+rand+reset+2 +verilator+seed+5``
-reset_sweep  ``+test=reset_sweep``                          2.2      pass
-ring_meet    ``+test=ring_meet``                            0.2      pass
+reset_sweep  ``+test=reset_sweep``                          3.4      pass
+ring_meet    ``+test=ring_meet``                            0.3      pass
 stall        ``+test=stall +seed=6``                        0.2      pass
 core_reset   ``+test=core_reset +seed=7``                   0.3      pass
 numerics     ``+test=numerics``                             0.3      pass
-table        ``+test=table``                                0.2      pass
+table        ``+test=table``                                0.3      pass
 ============ ============================================== ======== ===============
 
-The twelve runs take about 5 s together. In the workload run the five table and start packets
+The twelve runs take about 7 s together. In the workload run the five table and start packets
 take 5,130 cycles from the first ring write to the first west beat, and the three heads then take
 3,238 cycles per chunk. In the reset sweep 31 starts were carried out, 65 were carried out and then
 cleared by the reset, and 4 were refused by the core.
+
+Mutants
+~~~~~~~
+
+The runs catch 28 of the 30 mutants drawn over all modules of ``akepa`` and 19 of the 20 drawn in
+control logic, with one more set aside by the sign-off rule for RAM pins. Three survivors are
+listed here, because no sequence of port values can show them.
+
+============================================ ==========================================================
+mutant                                       reason it changes no output
+============================================ ==========================================================
+checkpoint buffer entry select stuck at 1    The state slot that a checkpoint goes to has no drain
+(every entry written with each beat)         write and no preload read while the checkpoint beats
+                                             arrive, so each row segment is written to the SRAM in
+                                             the cycle after its last beat and the buffer never
+                                             holds two segments. A later beat therefore never
+                                             overwrites a segment that is still waiting.
+reset value of a tile's ``tag_east`` set to  The next tile sees one spurious arm cycle when reset
+*arm*                                        falls and is armed with arbitrary flags. Every request
+                                             cycle of a window follows its own arm cycle on the
+                                             drain bus, which re-arms that tile, and the drain
+                                             normalizer takes only result cycles.
+reset value of a lane group's                The stale flag moves down the lane pipeline beside a
+``last_operand`` set to 1                    cleared valid flag, because every stage is clocked by
+                                             the same gated clock. It never meets an accumulating
+                                             position, so the drain register is never written by it.
+============================================ ==========================================================
+
+At the tile level the runs catch all 30 mutants and 19 of the 20 in control logic. The survivor
+drops ``valid_operand`` from a lane group's clock enable, which shows only for a position with
+no valid position in the cycles before and after it. The sequencer issues the 64 positions of a
+pass in consecutive cycles, so the tile never receives one inside ``akepa``.
 
 Running locally
 ---------------

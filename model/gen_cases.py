@@ -6,17 +6,23 @@ import pathlib
 import random
 import sys
 
+import numpy as np
+
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from akepa_arith import bf16_from_float, fp32_from_float  # noqa: E402
+from akepa_arith import bf16_from_float, exponent_sum, fp32_from_float, normalize  # noqa: E402
 from akepa_model import (  # noqa: E402
     ACCEPTED,
     PAIR_BEATS,
     PAIR_COUNT,
     SIZE,
+    STATE_BEATS,
+    decay_weights,
+    matrix_group_exponents,
     pack_matrix,
     pack_state,
     run_block,
+    stage_matrix,
     write_packet,
 )
 
@@ -85,6 +91,7 @@ class Case:
         self.release = []
         self.west = []
         self.head_starts = []
+        self.small_sums = []
 
     def send(self, packets, release):
         for packet in packets:
@@ -191,6 +198,43 @@ def saturation_pair(rng):
     return pair
 
 
+# (row, column, significand of the gradient element, shift h): the column is lane 1, 5 or 13
+# of its block, and each term is (128 * significand << 17) >> h
+SMALL_SUMS = ((0, 1, 0xA0, 29), (9, 21, 0x80, 31), (18, 45, 0xC0, 29))
+SMALL_POSITION = 5
+
+
+def plant_small_sums(pair, table):
+    """Accumulators of a few units in value slot 1 of the drain bus, in phase B of a first pair.
+
+    Each chosen column of dO[2m+1] is zero except at one position, where a row operand of 1.0
+    meets a small element. The preload of this phase is zero, so the pass exponent is er + ec.
+    """
+    query_weights, _ = decay_weights(table)
+    for row, column, _, _ in SMALL_SUMS:
+        for position in range(SIZE):
+            pair["output_gradient_odd"][position][column] = 0x0000
+        pair["query_odd"][SMALL_POSITION][row] = 0x3F80
+
+    staged_query = stage_matrix(np.array(pair["query_odd"], dtype=np.int64), query_weights)
+    row_groups = matrix_group_exponents(staged_query)
+    column_groups = matrix_group_exponents(np.array(pair["output_gradient_odd"], dtype=np.int64))
+    planted = []
+    for index, (row, column, significand, shift) in enumerate(SMALL_SUMS):
+        row_exponent = int(staged_query[SMALL_POSITION, row] >> 7) & 0xFF
+        column_block = column // 16
+        column_maximum = int(max(column_groups[2 * column_block], column_groups[2 * column_block + 1]))
+        block_sum = exponent_sum(int(row_groups[row // 8]), column_maximum, 0, 0)
+
+        column_exponent = block_sum - row_exponent - shift
+        sign = index % 2
+        element = (sign << 15) | (column_exponent << 7) | (significand & 0x7F)
+        pair["output_gradient_odd"][SMALL_POSITION][column] = element
+        accumulator = ((128 * significand) << 17) >> shift
+        planted.append((row, column, -accumulator if sign else accumulator, block_sum))
+    return planted
+
+
 def saturation_table():
     table = [0x3F80] * 64
     table[63] = 0x3FFF
@@ -239,7 +283,9 @@ def numerics_case():
     case = Case("numerics")
 
     case.send(table_packets(saturation_table()) + [start_packet(1)], 0)
-    case.head([saturation_pair(rng)])
+    pair = saturation_pair(rng)
+    case.small_sums = [(2, *planted) for planted in plant_small_sums(pair, saturation_table())]
+    case.head([pair])
 
     case.send(table_packets(special_table()) + [start_packet(1)], case.next_head_release())
     case.head([large_pair(rng)])
@@ -276,6 +322,17 @@ def check_run(case, result):
         for name in needed:
             if getattr(statistics, name) == 0:
                 raise SystemExit("numerics: no %s" % name.replace("_", " "))
+        if not case.small_sums:
+            raise SystemExit("numerics: no small accumulators")
+
+    # a small accumulator converts exactly, so the east value shows that it was reached
+    for state, row, column, accumulator, block_sum in case.small_sums:
+        beat = result.east[state * STATE_BEATS + 16 * row + column // 4]
+        value = (beat >> (32 * (column % 4))) & 0xFFFFFFFF
+        small = abs(accumulator) in (1, 4, 5, 6, 7)
+        if column % 4 != 1 or not small or value != normalize(accumulator, block_sum):
+            raise SystemExit("%s: state %d row %d column %d is %08x, not accumulator %d" % (
+                case.name, state, row, column, value, accumulator))
 
 
 def case_files(case, result):

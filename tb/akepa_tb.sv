@@ -101,6 +101,7 @@ module akepa_tb;
     logic random_inputs = 1'b0;
     int job_epoch = 0;
     int ring_delay = 0;
+    logic busy_copies = 1'b0;
 
     // stream state
     int west_index = 0;
@@ -889,7 +890,15 @@ module akepa_tb;
                 if (ring_words[first][8]) begin
                     wait_clear(STATUS_CROSSING | STATUS_CORE_RESET, status);
                 end
-                id = send_packet(words, 0, ring_words[first][8] ? ALLOW_ACCEPTED : ALLOW_READ, 2);
+                if (busy_copies && ring_words[first][8]) begin
+                    id = send_packet(words, 0, ALLOW_ACCEPTED, 1);
+                    for (int i = 2; i < words; i++) begin
+                        packet_buffer[i] = packet_buffer[i] ^ 16'h0040;
+                    end
+                    id = send_packet(words, 0, ALLOW_BUSY, 2);
+                end else begin
+                    id = send_packet(words, 0, ring_words[first][8] ? ALLOW_ACCEPTED : ALLOW_READ, 2);
+                end
             end
         end
         if (id >= 0) begin
@@ -1301,6 +1310,27 @@ module akepa_tb;
         wait_clear(STATUS_CROSSING, status);
         expect_status(status, STATUS_REFUSED | STATUS_QUEUED | STATUS_RUNNING, 16'h0, "command write with bit 0 clear");
 
+        // start with a pair count of 0 in a packet from entry 0x38, so the command is word 9 and
+        // word 1 (entry 0x39) is even
+        wait_clear(STATUS_CROSSING | STATUS_CORE_RESET, status);
+        packet_buffer[0] = 16'h0138;
+        packet_buffer[1] = 16'h000a;
+        for (int i = 0; i < 8; i++) begin
+            packet_buffer[2 + i] = table_image['h38 + i];
+        end
+        packet_buffer[3] = table_image['h39] & 16'hfffe;
+        packet_buffer[10] = 16'h0000;
+        packet_buffer[11] = 16'h0001;
+        id = send_packet(12, 0, ALLOW_ACCEPTED, 2);
+        wait_packet(id);
+        wait_clear(STATUS_CROSSING, status);
+        expect_status(status, STATUS_REFUSED | STATUS_STICKY | STATUS_QUEUED | STATUS_RUNNING,
+                      STATUS_REFUSED | STATUS_STICKY, "start with a pair count of 0 from entry 0x38");
+        write_word(8'h42, 16'h0001, ALLOW_ACCEPTED, 1'b1, id);
+        wait_packet(id);
+        wait_clear(STATUS_CROSSING, status);
+        expect_status(status, STATUS_STICKY, 16'h0, "sticky error clear after the refused start");
+
         // a start right behind a write, while the write crosses
         wait_clear(STATUS_CROSSING | STATUS_CORE_RESET, status);
         packet_buffer[0] = 16'h0143;
@@ -1431,6 +1461,15 @@ module akepa_tb;
         if (test_name == "workload") begin
             ring_delay = 31;
         end
+
+        // the table run sends a changed copy of each write right behind it, which must be
+        // answered busy. clk runs slower than ring_clk here, so the copy arrives while the core
+        // is still copying the held words of the write.
+        if (test_name == "table") begin
+            period_ns = 25.0;
+            busy_copies = 1'b1;
+        end
+
         if (test_name == "west_stall" || test_name == "stall") begin
             west_mode = 1;
         end
