@@ -39,6 +39,7 @@ abstract-tile: place-tile
 $(TILE_RESULTS)/akepa_tile_fast.lib: $(TILE_RESULTS)/3_place.odb
 	$(TILE) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
 	$(TILE) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	$(TILE) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS= CORNER=TC
 
 # top
 synth-top: abstract-tile

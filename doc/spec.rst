@@ -268,7 +268,8 @@ Tile
 
 The operand bus and the drain bus each cross a tile in exactly 2 cycles: an input register at the
 west edge and an output register at the east edge. Every tile consumes row slot 0 of the operand
-bus and passes slots 1 to 7 on, moved down one place, with slot 7 set to 0. The exchange of the
+bus and passes slots 1 to 7 on, moved down one place, with slot 0 moved to slot 7 so that no
+output bit of the tile is constant. The exchange of the
 drain bus acts between the two registers. The sequencer therefore starts each tile's work 2 cycles
 after the previous tile's, a constant offset, and the same RTL serves all eight tiles.
 
@@ -381,7 +382,8 @@ edge  assertion                                      release
 ===== ============================================== ==============================================
 
 The top's own logic and every tile therefore leave reset through the same number of register
-stages (two after R0), so a reset pulse can never leave a tile running while the top is held, or
+stages (two after R0; the east end registers the reset once more beside its own logic, so it
+leaves reset one cycle later, when the ports open), so a reset pulse can never leave a tile running while the top is held, or
 the reverse. The ports are blocked from the first cycle of the request until one cycle after the
 logic has left reset, so no port accepts a transfer while the logic behind it is in reset. The
 ring domain works the same way for ``ring_out_valid``, with its logic in reset from the third

@@ -62,8 +62,13 @@ set_output_delay {*}$ring_outside -max 8000 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # scan and test, 40% of the clock of each chain
-set core_scan_in [get_ports -regexp {scan_in\[([0-9]|[1-3][0-9])\]}]
-set core_scan_out [get_ports -regexp {scan_out\[([0-9]|[1-3][0-9])\]}]
+# chains 0 to 39 run on clk, chain 40 on ring_clk
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 40} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$outside -max 357.12 [concat [get_ports {scan_en test_mode}] $core_scan_in]
 set_input_delay {*}$outside -min 0 [concat [get_ports {scan_en test_mode}] $core_scan_in]
 set_output_delay {*}$outside -max 357.12 $core_scan_out

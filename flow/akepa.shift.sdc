@@ -44,8 +44,13 @@ set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # core ports, 40% of the shift period
-set core_scan_in [get_ports -regexp {scan_in\[([0-9]|[1-3][0-9])\]}]
-set core_scan_out [get_ports -regexp {scan_out\[([0-9]|[1-3][0-9])\]}]
+# chains 0 to 39 run on clk, chain 40 on ring_clk
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 40} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
 set core_inputs [concat [get_ports {w_valid w_data[*] e_ready scan_en test_mode}] $core_scan_in]
 set core_outputs [concat [get_ports {w_ready e_valid e_data[*]}] $core_scan_out]
 set_input_delay {*}$outside -max 4000 $core_inputs

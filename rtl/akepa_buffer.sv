@@ -8,7 +8,6 @@ module akepa_buffer (
     input  logic [127:0] drain_data,
     input  logic         drain_write,
     input  logic [7:0]   drain_address,
-    input  logic [31:0]  drain_exponents,
 
     // preload reads
     input  logic         preload_request,
@@ -19,7 +18,6 @@ module akepa_buffer (
     input  logic         checkpoint_request,
     input  logic [7:0]   checkpoint_address,
     input  logic [511:0] checkpoint_data,
-    input  logic [31:0]  checkpoint_exponents,
     output logic         checkpoint_ready,
 
     // east reads
@@ -32,6 +30,11 @@ module akepa_buffer (
     output logic [3:0]   consumed,
     output logic [255:0] exponents,
 
+    // block exponent, already the running maximum of the block
+    input  logic         exponent_write,
+    input  logic [4:0]   exponent_block,
+    input  logic [7:0]   exponent_value,
+
     // both SRAMs of the buffer share enable, write and address
     output logic         sram_enable,
     output logic         sram_write,
@@ -39,10 +42,6 @@ module akepa_buffer (
     output logic [511:0] sram_write_data,
     input  logic [511:0] sram_read_data
 );
-
-    function automatic logic [7:0] maximum(input logic [7:0] first, input logic [7:0] second);
-        return (first > second) ? first : second;
-    endfunction
 
     // arbitration
     // a checkpoint write waits while a drain segment is open, because the drain normalizer
@@ -128,12 +127,14 @@ module akepa_buffer (
     end
 
     // row block pointers
+    // produced counts from the registered SRAM write, a cycle after the grant, to keep the
+    // checkpoint arbitration out of the counter
     always_ff @(posedge clk) begin
         if (reset) begin
             produced <= 4'd0;
             consumed <= 4'd0;
         end else begin
-            if (write_grant && grant_address[4:0] == 5'd31) begin
+            if (sram_enable && sram_write && sram_address[4:0] == 5'd31) begin
                 produced <= produced + 4'd1;
             end
             if (east_grant && east_address[4:0] == 5'd31) begin
@@ -143,58 +144,11 @@ module akepa_buffer (
     end
 
     // block exponents
-    logic        update_valid;
-    logic [4:0]  update_block;
-    logic        update_load;
-    logic [31:0] update_exponents;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            update_valid <= 1'b0;
-        end else begin
-            update_valid <= write_grant;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (write_grant) begin
-            update_block <= {grant_address[7:5], grant_address[1:0]};
-            update_load <= grant_address[4:2] == 3'd0;
-            update_exponents <= drain_write ? drain_exponents : checkpoint_exponents;
-        end
-    end
-
-    logic       table_valid;
-    logic [4:0] table_block;
-    logic       table_load;
-    logic [7:0] segment_exponent;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            table_valid <= 1'b0;
-        end else begin
-            table_valid <= update_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (update_valid) begin
-            table_block <= update_block;
-            table_load <= update_load;
-            segment_exponent <= maximum(maximum(update_exponents[7:0], update_exponents[15:8]),
-                                        maximum(update_exponents[23:16], update_exponents[31:24]));
-        end
-    end
-
     logic [7:0] exponent_table [32];
-    logic [7:0] current_exponent;
-
-    assign current_exponent = exponent_table[table_block];
 
     always_ff @(posedge clk) begin
-        if (table_valid) begin
-            exponent_table[table_block] <= table_load ? segment_exponent
-                                                      : maximum(current_exponent, segment_exponent);
+        if (exponent_write) begin
+            exponent_table[exponent_block] <= exponent_value;
         end
     end
 

@@ -15,7 +15,11 @@ module akepa_drain_normalizer (
     output logic [127:0] quarter_data,
     output logic         write_valid,
     output logic [7:0]   write_address,
-    output logic [31:0]  write_exponents
+    // running block exponent of the window, three cycles after each row segment write
+    output logic         exponent_write,
+    output logic [1:0]   exponent_buffer,
+    output logic [4:0]   exponent_block,
+    output logic [7:0]   exponent_value
 );
 
     function automatic logic [7:0] maximum(input logic [7:0] first, input logic [7:0] second);
@@ -114,24 +118,6 @@ module akepa_drain_normalizer (
         stage3_block <= stage2_block;
     end
 
-    // row segment assembly
-    logic [7:0] low_pair_exponent;
-    logic [7:0] high_pair_exponent;
-    logic [7:0] running_exponent;
-
-    assign low_pair_exponent = maximum(values[0][30:23], values[1][30:23]);
-    assign high_pair_exponent = maximum(values[2][30:23], values[3][30:23]);
-
-    always_ff @(posedge clk) begin
-        if (stage3_valid) begin
-            if (stage3_index[1:0] == 2'd0) begin
-                running_exponent <= maximum(low_pair_exponent, high_pair_exponent);
-            end else begin
-                running_exponent <= maximum(running_exponent, maximum(low_pair_exponent, high_pair_exponent));
-            end
-        end
-    end
-
     assign quarter_valid = stage3_valid;
     assign quarter_buffer = stage3_buffer;
     assign quarter_group = stage3_index[1:0];
@@ -140,6 +126,56 @@ module akepa_drain_normalizer (
     // row 8rb + k at address 4 * row + cb
     assign write_valid = stage3_valid && stage3_index[1:0] == 2'd3;
     assign write_address = {stage3_block[4:2], stage3_index[4:2], stage3_block[1:0]};
-    assign write_exponents = {running_exponent, low_pair_exponent, high_pair_exponent, 8'd0};
+
+    // block exponent, one comparison a cycle
+    // Every result of a window belongs to one block, so a running maximum over the window
+    // replaces a read of the table.
+    logic       pair_valid;
+    logic       pair_first;
+    logic       pair_last;
+    logic [1:0] pair_buffer;
+    logic [4:0] pair_block;
+    logic [7:0] low_pair_exponent;
+    logic [7:0] high_pair_exponent;
+    logic       group_valid;
+    logic       group_first;
+    logic       group_last;
+    logic [1:0] group_buffer;
+    logic [4:0] group_block;
+    logic [7:0] group_exponent;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            pair_valid <= 1'b0;
+            group_valid <= 1'b0;
+            exponent_write <= 1'b0;
+        end else begin
+            pair_valid <= stage3_valid;
+            group_valid <= pair_valid;
+            exponent_write <= group_valid && group_last;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        pair_first <= stage3_index == 5'd0;
+        pair_last <= stage3_index[1:0] == 2'd3;
+        pair_buffer <= stage3_buffer;
+        pair_block <= stage3_block;
+        low_pair_exponent <= maximum(values[0][30:23], values[1][30:23]);
+        high_pair_exponent <= maximum(values[2][30:23], values[3][30:23]);
+        group_first <= pair_first;
+        group_last <= pair_last;
+        group_buffer <= pair_buffer;
+        group_block <= pair_block;
+        group_exponent <= maximum(low_pair_exponent, high_pair_exponent);
+    end
+
+    always_ff @(posedge clk) begin
+        if (group_valid) begin
+            exponent_buffer <= group_buffer;
+            exponent_block <= group_block;
+            exponent_value <= group_first ? group_exponent : maximum(exponent_value, group_exponent);
+        end
+    end
 
 endmodule

@@ -53,6 +53,16 @@ module akepa_east_end (
         return {buffer[1], buffer == 2'd1, buffer == 2'd0};
     endfunction
 
+    // local reset
+    // The core reset arrives from the middle of the block, so it is registered once more beside
+    // the east end, which enters and leaves reset one cycle after the rest of the top. The keep
+    // attribute stops synthesis from merging this copy with the last stage of the reset pipeline.
+    logic local_reset;
+
+    (* keep *) always_ff @(posedge clk) begin
+        local_reset <= reset;
+    end
+
     // drain normalizer
     logic         quarter_valid;
     logic [1:0]   quarter_buffer;
@@ -60,11 +70,14 @@ module akepa_east_end (
     logic [127:0] quarter_data;
     logic         write_valid;
     logic [7:0]   write_address;
-    logic [31:0]  write_exponents;
+    logic         drain_exponent_write;
+    logic [1:0]   drain_exponent_buffer;
+    logic [4:0]   drain_exponent_block;
+    logic [7:0]   drain_exponent_value;
 
     akepa_drain_normalizer drain (
         .clk                 (clk),
-        .reset               (reset),
+        .reset               (local_reset),
         .drain_bus           (drain_bus),
         .descriptor_valid    (descriptor_valid),
         .descriptor_buffer   (descriptor_buffer),
@@ -76,17 +89,11 @@ module akepa_east_end (
         .quarter_data        (quarter_data),
         .write_valid         (write_valid),
         .write_address       (write_address),
-        .write_exponents     (write_exponents)
+        .exponent_write      (drain_exponent_write),
+        .exponent_buffer     (drain_exponent_buffer),
+        .exponent_block      (drain_exponent_block),
+        .exponent_value      (drain_exponent_value)
     );
-
-    // checkpoint exponents, largest of each group of four values
-    logic [31:0] checkpoint_exponents;
-
-    for (genvar group = 0; group < 4; group++) begin : checkpoint_group
-        assign checkpoint_exponents[8*group +: 8] =
-            maximum(maximum(checkpoint_data[128*group + 30 -: 8], checkpoint_data[128*group + 62 -: 8]),
-                    maximum(checkpoint_data[128*group + 94 -: 8], checkpoint_data[128*group + 126 -: 8]));
-    end
 
     // state slot 0, state slot 1, gradient
     logic          east_request;
@@ -107,6 +114,9 @@ module akepa_east_end (
     logic [2:0] enable_each;
     logic [2:0] write_each;
     logic [7:0] address_each [3];
+    logic [2:0] exponent_write_each;
+    logic [4:0] exponent_block_each [3];
+    logic [7:0] exponent_value_each [3];
 
     assign drain_select = buffer_select(quarter_buffer);
     assign preload_select = buffer_select(preload_read_buffer);
@@ -116,20 +126,18 @@ module akepa_east_end (
     for (genvar index = 0; index < 3; index++) begin : buffers
         akepa_buffer buffer (
             .clk                  (clk),
-            .reset                (reset),
+            .reset                (local_reset),
             .drain_quarter        (quarter_valid && drain_select[index]),
             .drain_group          (quarter_group),
             .drain_data           (quarter_data),
             .drain_write          (write_valid && drain_select[index]),
             .drain_address        (write_address),
-            .drain_exponents      (write_exponents),
             .preload_request      (preload_read_valid && preload_select[index]),
             .preload_address      (preload_read_address),
             .preload_ready        (preload_ready_each[index]),
             .checkpoint_request   (checkpoint_valid && checkpoint_select[index]),
             .checkpoint_address   (checkpoint_address),
             .checkpoint_data      (checkpoint_data),
-            .checkpoint_exponents (checkpoint_exponents),
             .checkpoint_ready     (checkpoint_ready_each[index]),
             .east_request         (east_request && east_select[index]),
             .east_address         (east_address),
@@ -138,6 +146,9 @@ module akepa_east_end (
             .produced             (produced_row_blocks[4*index +: 4]),
             .consumed             (consumed_row_blocks[4*index +: 4]),
             .exponents            (exponent_tables[index]),
+            .exponent_write       (exponent_write_each[index]),
+            .exponent_block       (exponent_block_each[index]),
+            .exponent_value       (exponent_value_each[index]),
             .sram_enable          (enable_each[index]),
             .sram_write           (write_each[index]),
             .sram_address         (address_each[index]),
@@ -154,6 +165,99 @@ module akepa_east_end (
     assign checkpoint_ready = |(checkpoint_ready_each & checkpoint_select);
     assign east_grant = |east_grant_each;
 
+    // checkpoint block exponents
+    // The exponents are taken from the write data register in the cycle after the grant, and
+    // the maximum of the 16 values is built one comparison level a cycle. The table is written
+    // six cycles after the grant. A drain write is three cycles behind its grant, and a
+    // checkpoint grant never falls within the three cycles before a drain write to the same
+    // buffer, so the two never write one table in the same cycle.
+    logic        checkpoint_grant;
+    logic        exponent_valid [6];
+    logic        exponent_slot [6];
+    logic [4:0]  exponent_block [6];
+    logic        exponent_first [6];
+    logic [7:0]  value_exponents [16];
+    logic [63:0] pair_exponents;
+    logic [31:0] quad_exponents;
+    logic [15:0] half_exponents;
+    logic [7:0]  segment_exponent;
+    logic [7:0]  running_exponents [4];
+    logic [7:0]  checkpoint_exponent;
+    logic [1:0]  running_column;
+
+    assign checkpoint_grant = checkpoint_valid && checkpoint_ready;
+
+    always_ff @(posedge clk) begin
+        if (local_reset) begin
+            for (int stage = 0; stage < 6; stage++) begin
+                exponent_valid[stage] <= 1'b0;
+            end
+        end else begin
+            exponent_valid[0] <= checkpoint_grant;
+            for (int stage = 1; stage < 6; stage++) begin
+                exponent_valid[stage] <= exponent_valid[stage-1];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        exponent_slot[0] <= checkpoint_slot;
+        exponent_block[0] <= {checkpoint_address[7:5], checkpoint_address[1:0]};
+        exponent_first[0] <= checkpoint_address[4:2] == 3'd0;
+        for (int stage = 1; stage < 6; stage++) begin
+            exponent_slot[stage] <= exponent_slot[stage-1];
+            exponent_block[stage] <= exponent_block[stage-1];
+            exponent_first[stage] <= exponent_first[stage-1];
+        end
+    end
+
+    for (genvar value = 0; value < 16; value++) begin : checkpoint_value
+        assign value_exponents[value] = exponent_slot[0] ? sram_write_data[512 + 32*value + 30 -: 8]
+                                                         : sram_write_data[32*value + 30 -: 8];
+    end
+
+    always_ff @(posedge clk) begin
+        for (int pair = 0; pair < 8; pair++) begin
+            pair_exponents[8*pair +: 8] <= maximum(value_exponents[2*pair], value_exponents[2*pair + 1]);
+        end
+        for (int quad = 0; quad < 4; quad++) begin
+            quad_exponents[8*quad +: 8] <= maximum(pair_exponents[16*quad +: 8], pair_exponents[16*quad + 8 +: 8]);
+        end
+        for (int half = 0; half < 2; half++) begin
+            half_exponents[8*half +: 8] <= maximum(quad_exponents[16*half +: 8], quad_exponents[16*half + 8 +: 8]);
+        end
+        segment_exponent <= maximum(half_exponents[7:0], half_exponents[15:8]);
+    end
+
+    // running maximum for each column block, restarted at the first row of a row block
+    // This holds because checkpoint segments arrive in address order, one state at a time.
+    assign running_column = exponent_block[4][1:0];
+
+    always_ff @(posedge clk) begin
+        if (exponent_valid[4]) begin
+            if (exponent_first[4]) begin
+                running_exponents[running_column] <= segment_exponent;
+                checkpoint_exponent <= segment_exponent;
+            end else begin
+                running_exponents[running_column] <= maximum(running_exponents[running_column], segment_exponent);
+                checkpoint_exponent <= maximum(running_exponents[running_column], segment_exponent);
+            end
+        end
+    end
+
+    // table writes
+    logic [2:0] drain_exponent_select;
+    logic [2:0] checkpoint_exponent_select;
+
+    assign drain_exponent_select = {3{drain_exponent_write}} & buffer_select(drain_exponent_buffer);
+    assign checkpoint_exponent_select = {1'b0, exponent_valid[5] && exponent_slot[5], exponent_valid[5] && ~exponent_slot[5]};
+
+    for (genvar index = 0; index < 3; index++) begin : exponent_write
+        assign exponent_write_each[index] = drain_exponent_select[index] | checkpoint_exponent_select[index];
+        assign exponent_block_each[index] = drain_exponent_select[index] ? drain_exponent_block : exponent_block[5];
+        assign exponent_value_each[index] = drain_exponent_select[index] ? drain_exponent_value : checkpoint_exponent;
+    end
+
     // preload return, three cycles after the grant
     logic       preload_grant;
     logic [2:0] preload_return_valid;
@@ -163,7 +267,7 @@ module akepa_east_end (
     assign preload_grant = preload_read_valid && preload_read_ready;
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (local_reset) begin
             preload_return_valid <= 3'd0;
         end else begin
             preload_return_valid <= {preload_return_valid[1:0], preload_grant};
@@ -201,7 +305,7 @@ module akepa_east_end (
         .QUEUE_DEPTH (3)
     ) east (
         .clk                 (clk),
-        .reset               (reset),
+        .reset               (local_reset),
         .port_block          (port_block),
         .job_valid           (job_valid),
         .job_pairs           (job_pairs),

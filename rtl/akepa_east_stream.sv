@@ -87,14 +87,33 @@ module akepa_east_stream #(
     assign read_address = address;
 
     // issue
+    // The request comes from a register and the position moves in the cycle after a grant, so
+    // nothing but the request register and the credits waits for the buffers' arbitration. A
+    // read can follow every third cycle, which is more than the four beats of a segment need.
     logic [COUNT_WIDTH-1:0] credits;
     logic                   segment_done;
     logic                   row_block_ready;
+    logic                   pending;
+    logic                   advance;
     logic                   issue;
 
     assign row_block_ready = produced_row_blocks[4*read_buffer +: 4] != consumed_row_blocks[4*read_buffer +: 4];
-    assign read_request = active && credits != '0 && ~zero_state && row_block_ready;
-    assign issue = active && credits != '0 && (zero_state || read_grant);
+    assign read_request = pending && ~zero_state;
+    assign issue = pending && (zero_state || read_grant);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            pending <= 1'b0;
+            advance <= 1'b0;
+        end else begin
+            advance <= issue;
+            if (pending) begin
+                pending <= ~issue;
+            end else begin
+                pending <= active && ~advance && credits != '0 && (zero_state || row_block_ready);
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -112,7 +131,7 @@ module akepa_east_stream #(
             state_index <= 2'd0;
             address <= 8'd0;
             pairs_left <= job_queue[job_read_pointer];
-        end else if (issue) begin
+        end else if (advance) begin
             address <= address + 8'd1;
             if (address == 8'd255) begin
                 if (final_state) begin

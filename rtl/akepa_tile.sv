@@ -191,7 +191,7 @@ module akepa_tile (
     logic [1:0]   tag_east;
 
     always_ff @(posedge clk) begin
-        row_east <= {16'd0, row_west[127:16]};
+        row_east <= {row_west[15:0], row_west[127:16]};
         column_east <= column_west;
         first_east <= first_west;
         last_east <= last_west;

@@ -23,7 +23,7 @@ model = ["tb/fakeram7_256x256.sv"]
 name = "akepa_tile"
 lef = "build/flow/akepa_tile/results/asap7/akepa_tile/base/akepa_tile.lef"
 gds = "build/flow/akepa_tile/results/asap7/akepa_tile/base/6_final.gds"
-lib = { slow = "build/flow/akepa_tile/results/asap7/akepa_tile/base/akepa_tile_slow.lib", fast = "build/flow/akepa_tile/results/asap7/akepa_tile/base/akepa_tile_fast.lib" }
+lib = { slow = "build/flow/akepa_tile/results/asap7/akepa_tile/base/akepa_tile_slow.lib", typical = "build/flow/akepa_tile/results/asap7/akepa_tile/base/akepa_tile_typ.lib", fast = "build/flow/akepa_tile/results/asap7/akepa_tile/base/akepa_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

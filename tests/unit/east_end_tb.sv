@@ -395,7 +395,8 @@ module east_end_tb;
     logic [7:0]   exponent_model [3][32];
     bit           exponent_known [3][32];
     logic [512:0] preload_expected [$];
-    logic [15:0]  exponent_updates [4][$];
+    logic [15:0]  exponent_updates [8][$];
+    bit           checkpoint_granted [3];
     logic [8:0]   query_expected [4];
     logic         held_valid = 1'b0;
     logic [127:0] held_data;
@@ -457,15 +458,18 @@ module east_end_tb;
                     if (generation_writes[data_key(buffer, generation, 0)] == 256) begin
                         completed_at[data_key(buffer, generation, 0)] = cycle;
                     end
-                    exponent_updates[2'(cycle + 2)].push_back({buffer[1:0], 5'(block), (address / 4) % 8 == 0,
-                                                               segment_exponent(segment)});
+                    exponent_updates[3'(cycle + (checkpoint_granted[buffer] ? 6 : 3))].push_back(
+                        {buffer[1:0], 5'(block), (address / 4) % 8 == 0, segment_exponent(segment)});
                 end
             end
 
-            // a write reaches the table two cycles after the SRAM sees it
-            foreach (exponent_updates[2'(cycle)][entry]) begin
+            // a drain write reaches the table three cycles after the SRAM sees it, a checkpoint six
+            for (int buffer = 0; buffer < 3; buffer++) begin
+                checkpoint_granted[buffer] = checkpoint_valid && checkpoint_ready && buffer == int'(checkpoint_slot);
+            end
+            foreach (exponent_updates[3'(cycle)][entry]) begin
                 logic [15:0] update;
-                update = exponent_updates[2'(cycle)][entry];
+                update = exponent_updates[3'(cycle)][entry];
                 if (update[8]) begin
                     exponent_model[update[15:14]][update[13:9]] = update[7:0];
                     exponent_known[update[15:14]][update[13:9]] = 1'b1;
@@ -473,7 +477,7 @@ module east_end_tb;
                     exponent_model[update[15:14]][update[13:9]] = update[7:0];
                 end
             end
-            exponent_updates[2'(cycle)].delete();
+            exponent_updates[3'(cycle)].delete();
 
             // preload reads return in order, three cycles after the grant
             if (preload_data_valid) begin

@@ -62,7 +62,7 @@ module tile_tb;
     string directory;
 
     function automatic logic [395:0] shifted(input logic [395:0] bus);
-        return {bus[395:128], 16'd0, bus[127:16]};
+        return {bus[395:128], bus[15:0], bus[127:16]};
     endfunction
 
     task automatic check_edges(input int expect_count, input string what);
