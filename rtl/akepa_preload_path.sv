@@ -82,41 +82,49 @@ module akepa_preload_path (
 
     // converter inputs
     logic [127:0] state_values;
-    logic [8:0]   exponent_sum;
-    logic [15:0]  decay;
-    logic [1:0]   tag [3];
-    logic [1:0]   flags [3];
+    logic [8:0]   exponent_sum [4];
+    logic [15:0]  decay [4];
+    logic [1:0]   tag [4];
+    logic [1:0]   flags [4];
 
     always_ff @(posedge clk) begin
         state_values <= issue_values ? group_data : 128'd0;
-        exponent_sum <= issue_exponent;
-        decay <= issue_decay;
         flags[0] <= issue_flags;
-        flags[1] <= flags[0];
-        flags[2] <= flags[1];
+        for (int s = 1; s < 4; s++) begin
+            flags[s] <= flags[s-1];
+        end
+    end
+
+    // each converter has its own copy of the window constants to keep their fanout low
+    for (genvar v = 0; v < 4; v++) begin : window_copy
+        (* keep *) always_ff @(posedge clk) begin
+            exponent_sum[v] <= issue_exponent;
+            decay[v] <= issue_decay;
+        end
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            tag[0] <= 2'd0;
-            tag[1] <= 2'd0;
-            tag[2] <= 2'd0;
+            for (int s = 0; s < 4; s++) begin
+                tag[s] <= 2'd0;
+            end
         end else begin
             tag[0] <= issue_tag;
-            tag[1] <= tag[0];
-            tag[2] <= tag[1];
+            for (int s = 1; s < 4; s++) begin
+                tag[s] <= tag[s-1];
+            end
         end
     end
 
-    // conversion, two cycles
+    // conversion, three cycles
     logic [159:0] preloads;
 
     for (genvar v = 0; v < 4; v++) begin : convert
         akepa_preload_convert converter (
             .clk          (clk),
-            .decay        (decay),
+            .decay        (decay[v]),
             .state        (state_values[32*v +: 32]),
-            .exponent_sum (exponent_sum),
+            .exponent_sum (exponent_sum[v]),
             .preload      (preloads[40*v +: 40])
         );
     end
@@ -126,14 +134,14 @@ module akepa_preload_path (
         if (reset) begin
             drain_bus[161:160] <= 2'd0;
         end else begin
-            drain_bus[161:160] <= tag[2];
+            drain_bus[161:160] <= tag[3];
         end
     end
 
     // only the arm flags are read outside a request, so other values pass unmasked
     always_ff @(posedge clk) begin
         drain_bus[159:2] <= preloads[159:2];
-        drain_bus[1:0] <= (tag[2] == TAG_ARM) ? flags[2] : preloads[1:0];
+        drain_bus[1:0] <= (tag[3] == TAG_ARM) ? flags[3] : preloads[1:0];
     end
 
     assign busy = (reads_left != 4'd0) || group_ready;

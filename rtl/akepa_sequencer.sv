@@ -97,9 +97,15 @@ module akepa_sequencer (
     logic [8:0] preload_term;
     logic [7:0] preload_exponent;
 
-    assign row_exponent = row_exponents[64*next_staging + 8*next_pass[4:2] +: 8];
-    assign column_exponent_even = column_exponents[64*next_staging + 16*next_pass[1:0] +: 8];
-    assign column_exponent_odd = column_exponents[64*next_staging + 16*next_pass[1:0] + 8 +: 8];
+    // the group exponents are selected in the wait state and summed in the first query cycle
+    always_ff @(posedge clk) begin
+        if (next_eligible) begin
+            row_exponent <= row_exponents[64*next_staging + 8*next_pass[4:2] +: 8];
+            column_exponent_even <= column_exponents[64*next_staging + 16*next_pass[1:0] +: 8];
+            column_exponent_odd <= column_exponents[64*next_staging + 16*next_pass[1:0] + 8 +: 8];
+        end
+    end
+
     assign column_exponent = (column_exponent_odd > column_exponent_even) ? column_exponent_odd : column_exponent_even;
     assign product_term = ((row_exponent != 8'd0) && (column_exponent != 8'd0))
                         ? {1'b0, row_exponent} + {1'b0, column_exponent} : 9'd0;
@@ -131,14 +137,16 @@ module akepa_sequencer (
                     if (next_eligible) begin
                         next_state <= NEXT_QUERY;
                         query_count <= 4'd0;
-                        next_product_term <= product_term;
                         exponent_query_buffer <= next_source;
                         exponent_query_block <= next_pass;
                     end
                 end
                 NEXT_QUERY: begin
                     query_count <= query_count + 4'd1;
-                    if (next_zero || (query_count == QUERY_WAIT)) begin
+                    if (query_count == 4'd0) begin
+                        next_product_term <= product_term;
+                    end
+                    if ((next_zero && (query_count != 4'd0)) || (query_count == QUERY_WAIT)) begin
                         next_state <= NEXT_READY;
                         next_exponent <= (preload_term > next_product_term) ? preload_term : next_product_term;
                     end
@@ -385,29 +393,30 @@ module akepa_sequencer (
     assign staging_column_address = {running_position, running_pass[1:0]};
 
     // operand control, delayed to meet the registered read data
-    logic [2:0] control_valid;
-    logic [2:0] control_first;
-    logic [2:0] control_last;
-    logic [2:0] control_half;
-    logic [2:0] control_pair;
-    logic [8:0] control_exponent [3];
+    logic [3:0] control_valid;
+    logic [3:0] control_first;
+    logic [3:0] control_last;
+    logic [3:0] control_half;
+    logic [3:0] control_pair;
+    logic [8:0] control_exponent [4];
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            control_valid <= 3'd0;
+            control_valid <= 4'd0;
         end else begin
-            control_valid <= {control_valid[1:0], position_issue};
+            control_valid <= {control_valid[2:0], position_issue};
         end
     end
 
     always_ff @(posedge clk) begin
-        control_first <= {control_first[1:0], running_position == 6'd0};
-        control_last <= {control_last[1:0], running_position == 6'd63};
-        control_half <= {control_half[1:0], running_pass[2]};
-        control_pair <= {control_pair[1:0], running_staging};
+        control_first <= {control_first[2:0], running_position == 6'd0};
+        control_last <= {control_last[2:0], running_position == 6'd63};
+        control_half <= {control_half[2:0], running_pass[2]};
+        control_pair <= {control_pair[2:0], running_staging};
         control_exponent[0] <= running_exponent;
-        control_exponent[1] <= control_exponent[0];
-        control_exponent[2] <= control_exponent[1];
+        for (int s = 1; s < 4; s++) begin
+            control_exponent[s] <= control_exponent[s-1];
+        end
     end
 
     // operand bus register
@@ -415,25 +424,25 @@ module akepa_sequencer (
     logic [255:0] column_word;
     logic [127:0] row_slots;
 
-    assign row_word = control_pair[2] ? staging_read_data[767:512] : staging_read_data[255:0];
-    assign column_word = control_pair[2] ? staging_read_data[1023:768] : staging_read_data[511:256];
-    assign row_slots = control_half[2] ? row_word[255:128] : row_word[127:0];
+    assign row_word = control_pair[3] ? staging_read_data[767:512] : staging_read_data[255:0];
+    assign column_word = control_pair[3] ? staging_read_data[1023:768] : staging_read_data[511:256];
+    assign row_slots = control_half[3] ? row_word[255:128] : row_word[127:0];
 
     always_ff @(posedge clk) begin
         if (reset) begin
             operand_bus[386:384] <= 3'd0;
         end else begin
-            operand_bus[384] <= control_valid[2];
-            operand_bus[385] <= control_valid[2] && control_first[2];
-            operand_bus[386] <= control_valid[2] && control_last[2];
+            operand_bus[384] <= control_valid[3];
+            operand_bus[385] <= control_valid[3] && control_first[3];
+            operand_bus[386] <= control_valid[3] && control_last[3];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (control_valid[2]) begin
+        if (control_valid[3]) begin
             operand_bus[127:0] <= row_slots;
             operand_bus[383:128] <= column_word;
-            operand_bus[395:387] <= control_exponent[2];
+            operand_bus[395:387] <= control_exponent[3];
         end
     end
 

@@ -172,30 +172,48 @@ module akepa_west_end (
     // staging sram inputs; a pair is read or written, never both, because of the full flags
     logic [3:0] read_select;
     logic [3:0] write_hit;
+    logic [3:0] request_enable;
+    logic [3:0] request_write;
+    logic [3:0] request_read;
+    logic [7:0] request_address [4];
     logic [3:0] read_pending;
     logic [3:0] read_capture;
 
+    // Each sram input is registered twice, beside the sequencer and beside the sram, because
+    // one cycle does not cover the decode and the wire to the north and south rows.
     for (genvar x = 0; x < 4; x++) begin : staging_port
         assign read_select[x] = read_valid && (read_pair == x[1]);
         assign write_hit[x] = write_valid && (write_select == x[1:0]);
 
         always_ff @(posedge clk) begin
             if (reset) begin
+                request_enable[x] <= 1'b0;
+                request_write[x] <= 1'b0;
+                request_read[x] <= 1'b0;
                 staging_enable[x] <= 1'b0;
                 staging_write[x] <= 1'b0;
                 read_pending[x] <= 1'b0;
                 read_capture[x] <= 1'b0;
             end else begin
-                staging_enable[x] <= read_select[x] || write_hit[x];
-                staging_write[x] <= write_hit[x];
-                read_pending[x] <= read_select[x];
+                request_enable[x] <= read_select[x] || write_hit[x];
+                request_write[x] <= write_hit[x];
+                request_read[x] <= read_select[x];
+                staging_enable[x] <= request_enable[x];
+                staging_write[x] <= request_write[x];
+                read_pending[x] <= request_read[x];
                 read_capture[x] <= read_pending[x];
             end
         end
 
         always_ff @(posedge clk) begin
             if (read_select[x] || write_hit[x]) begin
-                staging_address[8*x +: 8] <= write_hit[x] ? write_address : (x[0] ? column_address : row_address);
+                request_address[x] <= write_hit[x] ? write_address : (x[0] ? column_address : row_address);
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (request_enable[x]) begin
+                staging_address[8*x +: 8] <= request_address[x];
             end
         end
 
@@ -207,6 +225,8 @@ module akepa_west_end (
         end
     end
 
+    // The write data is registered once, in step with the first address register. It still
+    // holds at the sram two cycles later, because words are written at most every second cycle.
     always_ff @(posedge clk) begin
         if (write_valid) begin
             staging_write_data <= write_data;

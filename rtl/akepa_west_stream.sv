@@ -46,54 +46,66 @@ module akepa_west_stream (
     localparam logic [2:0] CHECKPOINT_ENTRIES = 3'd4;
 
     // input skid buffer
-    logic         input_push;
+    // w_valid and w_data go straight into registers and w_ready comes from one. Every beat
+    // is written into the next free entry while ready is high and is counted one cycle
+    // later, once the registered w_valid shows that it was really sent.
+    logic [127:0] entries [2];
+    logic         write_pointer;
+    logic         read_pointer;
+    logic [1:0]   input_count;
+    logic [1:0]   input_count_next;
+    logic         beat_seen;
+    logic         ready_seen;
+    logic         input_commit;
     logic         input_pop;
     logic         input_valid;
     logic [127:0] input_data;
-    logic [1:0]   input_count;
-    logic [1:0]   input_count_next;
     logic         ready_register;
     logic [27:0]  port_beats_left;
-    logic [27:0]  port_beats_left_next;
+    logic         port_beats_enough;
     logic         take;
 
     assign w_ready = ready_register & ~port_block;
-    assign input_push = w_valid & w_ready;
 
-    akepa_fifo #(
-        .WIDTH (128),
-        .DEPTH (2)
-    ) input_buffer (
-        .clk        (clk),
-        .reset      (reset),
-        .push       (input_push),
-        .push_data  (w_data),
-        .pop        (input_pop),
-        .head_valid (input_valid),
-        .head_data  (input_data),
-        .count      (input_count)
-    );
-
-    // The port counts the beats of the taken head itself, so the first beat of the next
-    // head is refused until the stream has reached the head boundary and taken a start.
-    always_comb begin
-        port_beats_left_next = port_beats_left;
-        if (take) begin
-            port_beats_left_next = {pending_pairs, 12'd0};
-        end else if (input_push) begin
-            port_beats_left_next = port_beats_left - 28'd1;
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < 2; e++) begin
+            if (ready_register && ((write_pointer ^ input_commit) == e[0])) begin
+                entries[e] <= w_data;
+            end
         end
     end
 
-    assign input_count_next = input_count + {1'b0, input_push} - {1'b0, input_pop};
+    assign input_commit = beat_seen && ready_seen;
+    assign input_valid = (input_count != 2'd0) || input_commit;
+    assign input_data = entries[read_pointer];
+    assign input_count_next = input_count + {1'b0, input_commit} - {1'b0, input_pop};
+
+    // The port counts the beats of the taken head itself, so the first beat of the next head
+    // waits for a take. Ready assumes a beat in this cycle and the next, and both must fit.
+    assign port_beats_enough = take || (|port_beats_left[27:2])
+                            || (port_beats_left[1:0] > {1'b0, input_commit} + {1'b0, ready_register});
 
     always_ff @(posedge clk) begin
         if (reset) begin
+            beat_seen <= 1'b0;
+            ready_seen <= 1'b0;
+            write_pointer <= 1'b0;
+            read_pointer <= 1'b0;
+            input_count <= 2'd0;
             ready_register <= 1'b0;
             port_beats_left <= 28'd0;
         end else begin
-            ready_register <= (input_count_next < 2'd2) && (port_beats_left_next != 28'd0);
-            port_beats_left <= port_beats_left_next;
+            beat_seen <= w_valid;
+            ready_seen <= w_ready;
+            write_pointer <= write_pointer ^ input_commit;
+            read_pointer <= read_pointer ^ input_pop;
+            input_count <= input_count_next;
+            ready_register <= (input_count_next + {1'b0, ready_register} <= 2'd1) && port_beats_enough;
+            if (take) begin
+                port_beats_left <= {pending_pairs, 12'd0};
+            end else if (input_commit) begin
+                port_beats_left <= port_beats_left - 28'd1;
+            end
         end
     end
 
@@ -108,13 +120,12 @@ module akepa_west_stream (
     logic        is_row;
     logic        is_key;
     logic        item_done;
-    logic [5:0]  position;
+    logic        last_pair;
+    logic        pair_end;
 
     assign is_checkpoint = (item == ITEM_CHECKPOINT);
     assign is_row = (item == ITEM_KEY) || (item == ITEM_QUERY_ODD) || (item == ITEM_QUERY_EVEN);
     assign is_key = (item == ITEM_KEY);
-    assign item_done = is_checkpoint ? (beat == 10'd1023) : (beat[8:0] == 9'd511);
-    assign position = beat[8:3];
 
     // checkpoint admission
     logic [2:0] checkpoint_credits;
@@ -159,43 +170,76 @@ module akepa_west_stream (
         end
     end
 
+    // item_done and last_pair are kept as registers, ahead of the beat and pair counts
     always_ff @(posedge clk) begin
         if (reset) begin
             in_head <= 1'b0;
             item <= ITEM_KEY;
             beat <= 10'd0;
-            pairs_left <= 16'd0;
+            item_done <= 1'b0;
             pair_parity <= 1'b0;
             phase_parity <= 1'b0;
-        end else if (take) begin
-            in_head <= 1'b1;
-            pairs_left <= pending_pairs;
-        end else if (input_pop) begin
-            beat <= item_done ? 10'd0 : beat + 10'd1;
-            if (item_done) begin
-                item <= (item == ITEM_GRADIENT_EVEN) ? ITEM_KEY : item + 3'd1;
-                if ((item == ITEM_CHECKPOINT) || (item == ITEM_GRADIENT_ODD) || (item == ITEM_GRADIENT_EVEN)) begin
-                    phase_parity <= !phase_parity;
-                end
-                if (item == ITEM_GRADIENT_EVEN) begin
-                    pair_parity <= !pair_parity;
-                    pairs_left <= pairs_left - 16'd1;
-                    in_head <= (pairs_left != 16'd1);
+            pair_end <= 1'b0;
+        end else begin
+            pair_end <= input_pop && item_done && (item == ITEM_GRADIENT_EVEN);
+            if (take) begin
+                in_head <= 1'b1;
+            end else if (input_pop) begin
+                beat <= item_done ? 10'd0 : beat + 10'd1;
+                item_done <= !item_done && (is_checkpoint ? (beat == 10'd1022) : (beat[8:0] == 9'd510));
+                if (item_done) begin
+                    item <= (item == ITEM_GRADIENT_EVEN) ? ITEM_KEY : item + 3'd1;
+                    if ((item == ITEM_CHECKPOINT) || (item == ITEM_GRADIENT_ODD) || (item == ITEM_GRADIENT_EVEN)) begin
+                        phase_parity <= !phase_parity;
+                    end
+                    if (item == ITEM_GRADIENT_EVEN) begin
+                        pair_parity <= !pair_parity;
+                        in_head <= !last_pair;
+                    end
                 end
             end
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            pairs_left <= 16'd0;
+            last_pair <= 1'b0;
+        end else begin
+            if (take) begin
+                pairs_left <= pending_pairs;
+            end else if (pair_end) begin
+                pairs_left <= pairs_left - 16'd1;
+            end
+            last_pair <= (pairs_left == 16'd1);
+        end
+    end
+
     // weight and input rules
+    // The table index follows the position, down from entry 62 for K and up from entry 0
+    // for Q, so that the table lookup starts from a register.
     logic [5:0]   weight_index;
-    logic [15:0]  table_entry;
+    logic         weight_one;
     logic [15:0]  weight;
     logic [127:0] clamped_matrix;
     logic [127:0] clamped_checkpoint;
 
-    assign weight_index = is_key ? 6'd62 - position : position;
-    assign table_entry = active_table[16*weight_index +: 16];
-    assign weight = (is_key && (position == 6'd63)) ? 16'h3F80 : table_entry;
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            weight_index <= 6'd62;
+            weight_one <= 1'b0;
+        end else if (input_pop) begin
+            if (item_done) begin
+                weight_index <= (item == ITEM_GRADIENT_EVEN) ? 6'd62 : 6'd0;
+                weight_one <= 1'b0;
+            end else if (beat[2:0] == 3'd7) begin
+                weight_index <= is_key ? weight_index - 6'd1 : weight_index + 6'd1;
+                weight_one <= is_key && (beat[8:3] == 6'd62);
+            end
+        end
+    end
+
+    assign weight = weight_one ? 16'h3F80 : active_table[16*weight_index +: 16];
 
     for (genvar i = 0; i < 8; i++) begin : clamp_bf16
         logic [15:0] value;
@@ -216,8 +260,7 @@ module akepa_west_stream (
     // clamped beat
     logic         clamped_valid;
     logic [127:0] clamped_data;
-    logic [15:0]  clamped_weight;
-    logic         clamped_scale;
+    logic [15:0]  clamped_weight [2];
     logic         clamped_checkpoint_beat;
     logic         clamped_row;
     logic         clamped_pair;
@@ -236,8 +279,6 @@ module akepa_west_stream (
     always_ff @(posedge clk) begin
         if (input_pop) begin
             clamped_data <= is_checkpoint ? clamped_checkpoint : clamped_matrix;
-            clamped_weight <= weight;
-            clamped_scale <= is_row;
             clamped_checkpoint_beat <= is_checkpoint;
             clamped_row <= is_row;
             clamped_pair <= phase_parity;
@@ -247,24 +288,58 @@ module akepa_west_stream (
         end
     end
 
-    // decay scaling of q and k
-    logic [127:0] scaled_next;
+    // two copies of the weight, one for each half of the beat, to halve its fanout
+    for (genvar h = 0; h < 2; h++) begin : weight_copy
+        (* keep *) always_ff @(posedge clk) begin
+            if (input_pop) begin
+                clamped_weight[h] <= weight;
+            end
+        end
+    end
+
+    // decay scaling of q and k, two cycles; other beats pass through unchanged
+    logic [127:0] scaled_data;
 
     for (genvar i = 0; i < 8; i++) begin : scale
-        logic [15:0] product;
-
         akepa_bf16_scale multiplier (
+            .clk     (clk),
+            .scale   (clamped_row),
             .value   (clamped_data[16*i +: 16]),
-            .weight  (clamped_weight),
-            .product (product)
+            .weight  (clamped_weight[i/4]),
+            .product (scaled_data[16*i +: 16])
         );
+    end
 
-        assign scaled_next[16*i +: 16] = clamped_scale ? product : clamped_data[16*i +: 16];
+    // multiplied beat
+    logic         multiplied_valid;
+    logic         multiplied_checkpoint_beat;
+    logic         multiplied_row;
+    logic         multiplied_pair;
+    logic         multiplied_slot;
+    logic         multiplied_column_done;
+    logic [9:0]   multiplied_beat;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            multiplied_valid <= 1'b0;
+        end else begin
+            multiplied_valid <= clamped_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (clamped_valid) begin
+            multiplied_checkpoint_beat <= clamped_checkpoint_beat;
+            multiplied_row <= clamped_row;
+            multiplied_pair <= clamped_pair;
+            multiplied_slot <= clamped_slot;
+            multiplied_column_done <= clamped_column_done;
+            multiplied_beat <= clamped_beat;
+        end
     end
 
     // scaled beat
     logic         scaled_valid;
-    logic [127:0] scaled_data;
     logic         scaled_checkpoint_beat;
     logic         scaled_row;
     logic         scaled_pair;
@@ -276,19 +351,18 @@ module akepa_west_stream (
         if (reset) begin
             scaled_valid <= 1'b0;
         end else begin
-            scaled_valid <= clamped_valid;
+            scaled_valid <= multiplied_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (clamped_valid) begin
-            scaled_data <= scaled_next;
-            scaled_checkpoint_beat <= clamped_checkpoint_beat;
-            scaled_row <= clamped_row;
-            scaled_pair <= clamped_pair;
-            scaled_slot <= clamped_slot;
-            scaled_column_done <= clamped_column_done;
-            scaled_beat <= clamped_beat;
+        if (multiplied_valid) begin
+            scaled_checkpoint_beat <= multiplied_checkpoint_beat;
+            scaled_row <= multiplied_row;
+            scaled_pair <= multiplied_pair;
+            scaled_slot <= multiplied_slot;
+            scaled_column_done <= multiplied_column_done;
+            scaled_beat <= multiplied_beat;
         end
     end
 
@@ -309,37 +383,32 @@ module akepa_west_stream (
     assign staging_write_address = {scaled_beat[8:3], scaled_beat[2:1]};
     assign staging_write_data = {scaled_data, half_word};
 
-    // checkpoint beats
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            checkpoint_valid <= 1'b0;
-        end else begin
-            checkpoint_valid <= scaled_valid && scaled_checkpoint_beat;
-        end
+    // checkpoint beats leave from the scaled registers, and the first haul stage registers them
+    assign checkpoint_valid = scaled_valid && scaled_checkpoint_beat;
+    assign checkpoint_slot = scaled_slot;
+    assign checkpoint_address = scaled_beat[9:2];
+    assign checkpoint_beat = scaled_beat[1:0];
+    assign checkpoint_data = scaled_data;
+
+    // beat exponent, as a tree of pairwise maxima over the two halves of the beat
+    logic [7:0] value_exponent [8];
+    logic [7:0] pair_maximum [4];
+    logic [7:0] half_maximum [2];
+
+    for (genvar i = 0; i < 8; i++) begin : value_field
+        assign value_exponent[i] = scaled_data[16*i+7 +: 8];
     end
 
-    always_ff @(posedge clk) begin
-        if (scaled_valid && scaled_checkpoint_beat) begin
-            checkpoint_slot <= scaled_slot;
-            checkpoint_address <= scaled_beat[9:2];
-            checkpoint_beat <= scaled_beat[1:0];
-            checkpoint_data <= scaled_data;
-        end
+    for (genvar i = 0; i < 4; i++) begin : pair_max
+        assign pair_maximum[i] = (value_exponent[2*i+1] > value_exponent[2*i]) ? value_exponent[2*i+1] : value_exponent[2*i];
     end
 
-    // beat exponent
-    logic [7:0] beat_exponent_next;
-
-    always_comb begin
-        beat_exponent_next = 8'd0;
-        for (int i = 0; i < 8; i++) begin
-            if (scaled_data[16*i+7 +: 8] > beat_exponent_next) begin
-                beat_exponent_next = scaled_data[16*i+7 +: 8];
-            end
-        end
+    for (genvar i = 0; i < 2; i++) begin : half_max
+        assign half_maximum[i] = (pair_maximum[2*i+1] > pair_maximum[2*i]) ? pair_maximum[2*i+1] : pair_maximum[2*i];
     end
 
     logic       exponent_valid;
+    logic [7:0] half_exponent [2];
     logic [7:0] beat_exponent;
     logic [5:0] exponent_position;
     logic [2:0] exponent_group;
@@ -357,7 +426,8 @@ module akepa_west_stream (
 
     always_ff @(posedge clk) begin
         if (matrix_beat) begin
-            beat_exponent <= beat_exponent_next;
+            half_exponent[0] <= half_maximum[0];
+            half_exponent[1] <= half_maximum[1];
             exponent_position <= scaled_beat[8:3];
             exponent_group <= scaled_beat[2:0];
             exponent_row <= scaled_row;
@@ -365,6 +435,8 @@ module akepa_west_stream (
             exponent_column_done <= scaled_column_done;
         end
     end
+
+    assign beat_exponent = (half_exponent[1] > half_exponent[0]) ? half_exponent[1] : half_exponent[0];
 
     // group exponents, restarted by position 0 of each matrix
     for (genvar p = 0; p < 2; p++) begin : pair_exponents
@@ -427,7 +499,7 @@ module akepa_west_stream (
         end
     end
 
-    assign busy = in_head || input_valid || clamped_valid || scaled_valid || exponent_valid
+    assign busy = in_head || input_valid || clamped_valid || multiplied_valid || scaled_valid || exponent_valid
                || checkpoint_valid || checkpoint_wait || (checkpoint_credits != CHECKPOINT_ENTRIES)
                || job_valid || east_job_valid;
 

@@ -12,6 +12,8 @@ module arith_tb;
     logic [15:0] scale_product;
 
     akepa_bf16_scale scale (
+        .clk     (clk),
+        .scale   (1'b1),
         .value   (scale_value),
         .weight  (scale_weight),
         .product (scale_product)
@@ -68,23 +70,27 @@ module arith_tb;
         $readmemh({directory, "/preload.hex"}, preload_vectors, 0, preload_count - 1);
         $readmemh({directory, "/normalize.hex"}, normalize_vectors, 0, normalize_count - 1);
 
-        // decay scaling, combinational
-        for (int i = 0; i < scale_count; i++) begin
-            scale_value = scale_vectors[i][47:32];
-            scale_weight = scale_vectors[i][31:16];
-            #1;
-            if (scale_product !== scale_vectors[i][15:0]) begin
-                $error("scale %04h * %04h gives %04h, expected %04h", scale_value, scale_weight, scale_product, scale_vectors[i][15:0]);
-                errors++;
+        // decay scaling, two cycles deep
+        @(negedge clk);
+        for (int i = 0; i < scale_count + 2; i++) begin
+            if (i >= 2) begin
+                if (scale_product !== scale_vectors[i-2][15:0]) begin
+                    $error("scale %04h * %04h gives %04h, expected %04h", scale_vectors[i-2][47:32], scale_vectors[i-2][31:16], scale_product, scale_vectors[i-2][15:0]);
+                    errors++;
+                end
             end
+            if (i < scale_count) begin
+                scale_value = scale_vectors[i][47:32];
+                scale_weight = scale_vectors[i][31:16];
+            end
+            @(negedge clk);
         end
 
-        // preload conversion and normalization, both two cycles deep
-        @(negedge clk);
-        for (int i = 0; i < preload_count + 2; i++) begin
-            if (i >= 2) begin
-                if (preload !== preload_vectors[i-2][39:0]) begin
-                    $error("preload %04h %08h X=%0d gives %010h, expected %010h", preload_vectors[i-2][99:84], preload_vectors[i-2][83:52], preload_vectors[i-2][48:40], preload, preload_vectors[i-2][39:0]);
+        // preload conversion, three cycles deep
+        for (int i = 0; i < preload_count + 3; i++) begin
+            if (i >= 3) begin
+                if (preload !== preload_vectors[i-3][39:0]) begin
+                    $error("preload %04h %08h X=%0d gives %010h, expected %010h", preload_vectors[i-3][99:84], preload_vectors[i-3][83:52], preload_vectors[i-3][48:40], preload, preload_vectors[i-3][39:0]);
                     errors++;
                 end
             end
@@ -96,6 +102,7 @@ module arith_tb;
             @(negedge clk);
         end
 
+        // normalization
         for (int i = 0; i < normalize_count + 3; i++) begin
             if (i >= 3) begin
                 if (result !== normalize_vectors[i-3][31:0]) begin

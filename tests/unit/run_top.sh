@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/rtl-west/top
+build=${TOP_BUILD:-build/rtl-west/top}
 mkdir -p "$build"
 
 cases=()
