@@ -36,6 +36,9 @@ report_checks -scenes slow -path_delay max -group_path_count 5 -format full_cloc
   -fields {slew capacitance input_pin fanout} -digits 1 > $::env(REPORTS_DIR)/3_place_worst.txt
 
 # accumulate, saturate and preload-select loop of the lanes
-set accumulators [get_cells -hierarchical *mac.accumulator*]
-report_checks -scenes slow -path_delay max -from $accumulators -to $accumulators \
-  -fields {input_pin fanout} -digits 1 > $::env(REPORTS_DIR)/3_place_loop.txt
+# the top holds the lanes only inside its tile macros, so it has no loop of its own
+set accumulators [get_cells -quiet -hierarchical *mac.accumulator*]
+if {[llength $accumulators] > 0} {
+  report_checks -scenes slow -path_delay max -from $accumulators -to $accumulators \
+    -fields {input_pin fanout} -digits 1 > $::env(REPORTS_DIR)/3_place_loop.txt
+}
