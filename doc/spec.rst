@@ -481,5 +481,9 @@ IR drop share              1.0% tile,        3% per rail shared between the leve
                            2.0% top
 ========================== ================= =====================================================
 
-The planned cell counts (26,000 per tile, 16,000 at the top) are restated from the first
-synthesis in the run records.
+The first synthesis restates the planned cell counts. A tile comes to 27,056 cells against the
+26,000 planned. The top comes to 63,361 cells against the 16,000 planned: about 17,300 of them
+are flip-flops of the 512-bit buffer ports (SRAM write and read registers, row segment queues),
+the long-haul pipelines, the west stream's own copy of the decay table and the checkpoint
+assembly, which the first estimate did not count. The top therefore misses the size limit of
+48,000 synthesized cells, and the miss is listed with these figures.
