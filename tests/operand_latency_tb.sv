@@ -61,16 +61,14 @@ module operand_latency_tb;
     end
 
     // markers
-    // Row slot s carries 16'hR0m_s so that the shift by one slot per tile can be checked.
+    // Row slot s carries 16'hR0m_s so that the rotation by one slot per tile can be checked.
     // Drain markers are request and result cycles, which pass unarmed tiles unchanged, and a
     // final arm cycle with neither flag set.
     function automatic logic [395:0] operand_marker(int m, int point);
         logic [395:0] bus;
         bus = '0;
         for (int s = 0; s < 8; s++) begin
-            if (s + point < 8) begin
-                bus[16*s +: 16] = 16'h8000 | 16'(m << 8) | 16'(s + point);
-            end
+            bus[16*s +: 16] = 16'h8000 | 16'(m << 8) | 16'((s + point) % 8);
         end
         for (int l = 0; l < 16; l++) begin
             bus[128 + 16*l +: 16] = 16'hC000 | 16'(m << 8) | 16'(l);
