@@ -92,7 +92,13 @@ early-top: synth-top
 
 include scripts/checks.mk
 
+# continuous integration places the tile but only synthesizes the top
+.PHONY: vt-share-ci
+vt-share-ci:
+	python3 scripts/vt_share.py $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/3_place.odb \
+	  build/flow/akepa/results/asap7/akepa/base/1_2_yosys.v
+
 # continuous integration: function at both levels, the tile placed, constraints at both levels
 .PHONY: ci
 ci: model-test cases-check units function-tile function-top four-state place-tile check-tile \
-  early-tile early-top operand-latency vt-share checks-selftest
+  early-tile early-top operand-latency vt-share-ci checks-selftest
