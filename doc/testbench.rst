@@ -191,34 +191,31 @@ cleared by the reset, and 4 were refused by the core.
 Mutants
 ~~~~~~~
 
-The runs catch 28 of the 30 mutants drawn over all modules of ``akepa`` and 19 of the 20 drawn in
-control logic, with one more set aside by the sign-off rule for RAM pins. Three survivors are
-listed here, because no sequence of port values can show them.
+The runs catch 29 of the 30 mutants drawn over all modules of ``akepa`` and all 20 drawn in
+control logic. The survivor is listed here, because no sequence of port values can show it.
 
 ============================================ ==========================================================
 mutant                                       reason it changes no output
 ============================================ ==========================================================
-checkpoint buffer entry select stuck at 1    The state slot that a checkpoint goes to has no drain
-(every entry written with each beat)         write and no preload read while the checkpoint beats
-                                             arrive, so each row segment is written to the SRAM in
-                                             the cycle after its last beat and the buffer never
-                                             holds two segments. A later beat therefore never
-                                             overwrites a segment that is still waiting.
-reset value of a tile's ``tag_east`` set to  The next tile sees one spurious arm cycle when reset
-*arm*                                        falls and is armed with arbitrary flags. Every request
-                                             cycle of a window follows its own arm cycle on the
-                                             drain bus, which re-arms that tile, and the drain
-                                             normalizer takes only result cycles.
-reset value of a lane group's                The stale flag moves down the lane pipeline beside a
-``last_operand`` set to 1                    cleared valid flag, because every stage is clocked by
-                                             the same gated clock. It never meets an accumulating
-                                             position, so the drain register is never written by it.
+reset value of a tile's ``tag_east`` set to  Every tile leaves reset in the same cycle, so the next
+*arm*                                        tile sees one spurious arm cycle when reset falls and is
+                                             armed with arbitrary flags. The drain bus tags upstream
+                                             are reset to *idle*, and every request cycle of a window
+                                             follows its own arm cycle, which re-arms that tile
+                                             before any request reaches it. The drain normalizer
+                                             takes only result cycles, so the spurious arm that
+                                             leaves tile 7 is dropped as well.
 ============================================ ==========================================================
 
 At the tile level the runs catch all 30 mutants and 19 of the 20 in control logic. The survivor
-drops ``valid_operand`` from a lane group's clock enable, which shows only for a position with
-no valid position in the cycles before and after it. The sequencer issues the 64 positions of a
-pass in consecutive cycles, so the tile never receives one inside ``akepa``.
+drops ``valid_operand`` from a lane group's clock enable. The group's clock then stops while a
+position waits in its operand register with no valid position in the two cycles before it or the
+cycle after it, and the whole group pipeline waits with it. This would show only if the group's
+drain register were read before another position or preload reached the group. Such a lone
+position does reach the tiles, because the sequencer holds the last position of a pass until the
+previous pass has been drained, for example while the east sink stalls. The next pass has been
+loaded by then and starts a few cycles later, so the group moves on with its pipeline intact, and
+the window that drains the pass comes at least 8 cycles after the next pass's first position.
 
 Running locally
 ---------------

@@ -84,29 +84,85 @@ proc clock_chain {pin} {
   return $chain
 }
 
-# The distance in dbu from a point to the nearest pin on a net.
-proc net_distance {net x y} {
-  set nearest ""
+# The distance in dbu from a point to the nearest pin on a net, and that pin's location.
+proc nearest_pin {net x y} {
+  set nearest [list 1e12 $x $y]
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
+    if {$distance < [lindex $nearest 0]} {
+      set nearest [list $distance $pin_x $pin_y]
     }
   }
-  return [expr {$nearest eq "" ? 1e12 : $nearest}]
+  return $nearest
+}
+
+# A clock buffer at a point in dbu, driving a new net.
+proc feed_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc estimate_nets {names} {
+  foreach name $names {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  sta::find_timing
+}
+
+# The SRAM's feed from a clock net: a tap buffer beside the net's pin nearest to the SRAM, then
+# repeaters every 100 um. Returns the net on the SRAM's clock pin.
+proc build_feed {name source pin pin_x pin_y} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [nearest_pin $source $pin_x $pin_y] distance tap_x tap_y
+  set stage [feed_buffer ${name}_tap BUFx12f_ASAP7_75t_L $tap_x $tap_y $source]
+  set nets [list [$source getName] ${name}_tap_out]
+  set count [expr {int(ceil($distance / (100.0 * $dbu))) - 1}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set fraction [expr {$step / ($count + 1.0)}]
+    set stage [feed_buffer ${name}_repeater$step BUFx12f_ASAP7_75t_L \
+      [expr {$tap_x + ($pin_x - $tap_x) * $fraction}] [expr {$tap_y + ($pin_y - $tap_y) * $fraction}] \
+      [[$stage findITerm Y] getNet]]
+    lappend nets ${name}_repeater${step}_out
+  }
+  set feed [[$stage findITerm Y] getNet]
+  $pin connect $feed
+  estimate_nets $nets
+  return $feed
+}
+
+proc remove_feed {name pin} {
+  set block [ord::get_db_block]
+  $pin disconnect
+  set source ""
+  foreach inst [$block getInsts] {
+    if {![string match ${name}_tap [$inst getName]] && ![string match ${name}_repeater* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {[$inst getName] eq "${name}_tap"} {
+      set source [[$inst findITerm A] getNet]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  estimate_nets [list [$source getName]]
 }
 
 # srams
-# Each SRAM gets a tap of its own beside its clock pin. The registers that write an SRAM sit in its
-# pin channel, mostly behind clock gates, and run up to 250 ps ahead of the free leaves there, so a
-# tap on a free leaf broke the SRAM's hold by 230 ps. The tap therefore joins the clock path of the
-# earliest writer above its clock gate. The nets on that path are tried from the gate upwards,
-# those with a pin within 60 um of the SRAM first and then those within 120 um, until the SRAM is
-# clocked ahead of the writer at both corners (20 ps slow, 10 ps fast). Otherwise the earliest of
-# them is kept, or the nearest net of the path if none is that close. Nets further away are left
-# alone, because the wire to reach them differed by 150 ps between the corners, and on the trunk
-# it slowed the whole register tree.
+# Each SRAM is clocked by a feed of its own, 50 ps ahead of its earliest writer at the slow corner
+# and 35 ps at the fast one, for the macro's 50 ps of input hold. On the register tree the SRAMs came 30 to 130 ps behind
+# their writers, and taps on nets within 120 um of the SRAM stayed up to 200 ps behind them
+# (runs P6 and P7), because only the tree's last levels pass that close. The feed therefore starts
+# on the writer's clock path above its clock gate, wherever that path's nearest pin lies: the nets
+# on it are tried upwards from the first that leads the target by 40 ps, until the SRAM comes
+# ahead of the target. A tap buffer there drives the wire to the SRAM through repeaters every
+# 100 um, and delay stages beside the SRAM take up the rest.
 estimate_parasitics -placement
 sta::find_timing
 set register_pins {}
@@ -119,6 +175,7 @@ foreach sram [$block getInsts] {
   if {[$pin getNet] ne "NULL"} {
     utl::error FLW 952 "clock balance: [$sram getName]/clk is already on [[$pin getNet] getName]"
   }
+  set sram_pin [get_pins [$sram getName]/clk]
 
   set writer ""
   set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"]
@@ -133,61 +190,62 @@ foreach sram [$block getInsts] {
   if {$writer eq ""} {
     utl::error FLW 957 "clock balance: no clocked register writes [$sram getName]"
   }
-  lassign $writer writer_pin target
+  lassign $writer writer_pin writer_arrival
+  set target [expr {$writer_arrival - 50.0}]
+  set writer_fast [clock_arrival $writer_pin fast]
+  set target_fast [expr {$writer_fast - 35.0}]
 
-  lassign [$pin getAvgXY] found x y
+  # feed
+  lassign [$pin getAvgXY] found pin_x pin_y
   set box [$sram getBBox]
-  set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 4 * $dbu : [$box xMax] + 3 * $dbu}]
-  set name clock_tree_[string map {.macro ""} [$sram getName]]_tap
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
-  $tap setLocation $x [expr {$y - $dbu}]
-  $tap setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType CLOCK
-  [$tap findITerm Y] connect $output
-  $pin connect $output
-
+  set pin_x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? [$box xMin] - 4 * $dbu : [$box xMax] + 3 * $dbu}]
+  set name clock_tree_[string map {.macro ""} [$sram getName]]
   set chain [clock_chain $writer_pin]
   set gates [lsearch -glob -all [lmap link $chain {expr {[lindex $link 1] eq "" ? "" : [[[lindex $link 1] getMaster] getName]}}] ICG*]
   set first [expr {[llength $gates] ? [lindex $gates end] + 1 : 0}]
-  set early [clock_arrival $writer_pin fast]
-  set tried {}
-  set accepted 0
-  foreach reach {60 120} {
-    foreach link [lrange $chain $first end] {
-      set net [lindex $link 0]
-      if {[net_distance $net $x $y] > $reach * $dbu || [lsearch -exact -index 0 $tried $net] >= 0} continue
-      [$tap findITerm A] connect $net
-      set tapped [[get_pins $name/A] net]
-      est::estimate_parasitic_net $tapped
-      est::estimate_parasitic_net [get_nets ${name}_out]
-      sta::find_timing
-      set arrival [clock_arrival [get_pins [$sram getName]/clk] slow]
-      lappend tried [list $net $arrival]
-      if {$arrival <= $target - 20.0 && [clock_arrival [get_pins [$sram getName]/clk] fast] <= $early - 10.0} {
-        set accepted 1
-        break
-      }
-      [$tap findITerm A] disconnect
-      est::estimate_parasitic_net $tapped
+  foreach link [lrange $chain $first end] {
+    set source [lindex $link 0]
+    set driver [$source getFirstOutput]
+    if {$driver ne "NULL"} {
+      set arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
+      if {$arrival eq "" || $arrival > $target - 40.0} continue
     }
-    if {$accepted} break
+    set feed [build_feed $name $source $pin $pin_x $pin_y]
+    set arrival [clock_arrival $sram_pin slow]
+    set fast [clock_arrival $sram_pin fast]
+    if {($arrival <= $target && $fast <= $target_fast) || $driver eq "NULL"} break
+    remove_feed $name $pin
   }
-  if {!$accepted} {
-    if {[llength $tried]} {
-      lassign [lindex [lsort -real -index 1 $tried] 0] net arrival
-    } else {
-      set net [lindex [lsort -real -index 1 [lmap link [lrange $chain $first end-1] {
-        list [lindex $link 0] [net_distance [lindex $link 0] $x $y]
-      }]] 0 0]
+  set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${name}_repeater*]]
+
+  # delay stages up to the target
+  set delays 0
+  while {$arrival < $target - 10.0 && $fast < $target_fast - 10.0 && $delays < 24} {
+    incr delays
+    set delay [feed_buffer ${name}_delay$delays BUFx4_ASAP7_75t_L $pin_x [expr {$pin_y - $delays * 0.27 * $dbu}] $feed]
+    $pin disconnect
+    $pin connect [[$delay findITerm Y] getNet]
+    set feed [[$delay findITerm Y] getNet]
+    estimate_nets [list [[[$delay findITerm A] getNet] getName] [$feed getName]]
+    set arrival [clock_arrival $sram_pin slow]
+    set fast [clock_arrival $sram_pin fast]
+    if {$arrival > $target || $fast > $target_fast} {
+      # one stage too many: the last one goes again
+      set input [[$delay findITerm A] getNet]
+      $pin disconnect
+      $pin connect $input
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $feed
+      set feed $input
+      estimate_nets [list [$feed getName]]
+      set arrival [clock_arrival $sram_pin slow]
+      set fast [clock_arrival $sram_pin fast]
+      incr delays -1
+      break
     }
-    [$tap findITerm A] connect $net
-    est::estimate_parasitic_net [[get_pins $name/A] net]
-    est::estimate_parasitic_net [get_nets ${name}_out]
-    sta::find_timing
-    set arrival [clock_arrival [get_pins [$sram getName]/clk] slow]
   }
-  utl::info FLW 958 "clock balance: [$sram getName] taps [$net getName], clocked at [format %.1f $arrival] ps, its earliest writer at [format %.1f $target] ps"
+  utl::info FLW 958 [format "clock balance: %s fed from %s through %d repeaters and %d delay stages, clocked at %.1f ps (fast %.1f), its earliest writer at %.1f ps (fast %.1f)" \
+    [$sram getName] [$source getName] $count $delays $arrival $fast $writer_arrival $writer_fast]
 }
 
 # join the tile tree
@@ -250,6 +308,8 @@ while {abs($lead) > 5.0 && $stages < 16} {
     set lead [lindex $best 1]
   }
 }
+
+source [file join [file dirname [info script]] port_balance.tcl]
 
 detailed_placement -incremental
 estimate_parasitics -placement

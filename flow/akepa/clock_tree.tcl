@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. pre_cts.tcl]
+source [file join [file dirname [info script]] pre_tree_moves.tcl]
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -70,11 +70,14 @@ export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
 export PRE_CTS_TCL = flow/akepa/clock_tree.tcl
 export POST_CTS_TCL = flow/akepa/clock_balance.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# the tree is estimated on M5, so it is routed from M5 up
+export MIN_CLK_ROUTING_LAYER = M5
 export TILE_CLOCK_INSERTION = 334
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = flow/akepa.flow.sdc
 # 5 ps of hold margin covers the difference between the flow's parasitics and sign-off's
 export HOLD_SLACK_MARGIN = 5
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # timing ECO on the routed database, with 5 ps kept against sign-off's own extraction
 export ECO_SETUP_MARGIN = 5

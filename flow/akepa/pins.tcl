@@ -25,14 +25,26 @@ foreach name $east y [tracks_around M4 y $row_middle [llength $east] 4] {
   place_pin -pin_name $name -layer M4 -location [list [expr {$width - 0.1}] $y] -pin_size {0.2 0.024}
 }
 
-# clocks, resets, ring and test on M5 along the south edge, clk at the middle
+# clocks and test on M5 along the south edge, clk at the middle
 set south {}
-foreach pattern {rst_n ring_clk ring_rst_n ring_in* ring_out* scan_en test_mode scan_in* scan_out*} {
+foreach pattern {scan_en test_mode scan_in* scan_out*} {
   lappend south {*}[ports $pattern]
 }
 set slots [tracks_around M5 x [expr {$width / 2}] [expr {[llength $south] + 1}] 4]
 set middle [expr {[llength $slots] / 2}]
 place_pin -pin_name clk -layer M5 -location [list [lindex $slots $middle] 0.1] -pin_size {0.024 0.2}
 foreach name $south x [lreplace $slots $middle $middle] {
+  place_pin -pin_name $name -layer M5 -location [list $x 0.1] -pin_size {0.024 0.2}
+}
+
+# resets and ring on M5 along the south edge, at the west end of the tile row
+# At the middle, the ring pins drew the job and table registers there, and the west stream's
+# decay table and port control after them, 440 um from the w_ready pin (run P6). The registers
+# feed the west end over 1,024 bits, while the ring crossing carries one request.
+set ring {}
+foreach pattern {rst_n ring_clk ring_rst_n ring_in* ring_out*} {
+  lappend ring {*}[ports $pattern]
+}
+foreach name $ring x [tracks_around M5 x 200.0 [llength $ring] 4] {
   place_pin -pin_name $name -layer M5 -location [list $x 0.1] -pin_size {0.024 0.2}
 }
