@@ -147,7 +147,7 @@ signoff-top: final-top signoff-tile
 
 signoff-checks: signoff-top
 	$(MAKE) --no-print-directory -k flat-timing scan-shift-tile scan-shift-top clock-report \
-	  four-state-netlist vt-share layout-checks-selftest SCAN_SHIFT_STAGE=final
+	  four-state-final operand-latency-final vt-share layout-checks-selftest SCAN_SHIFT_STAGE=final
 
 stage-times:
 	mkdir -p build/signoff

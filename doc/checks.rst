@@ -16,8 +16,10 @@ target                    command
 ========================= ===================================================================
 ``four-state``            ``scripts/four_state.sh rtl``
 ``four-state-netlist``    ``scripts/four_state.sh netlist``
+``four-state-final``      ``scripts/four_state.sh final``
 ``operand-latency``       ``scripts/operand_latency.sh synth``
 ``operand-latency-place`` ``scripts/operand_latency.sh place``
+``operand-latency-final`` ``scripts/operand_latency.sh final``
 ``vt-share``              ``python3 scripts/vt_share.py``
 ``scan-data-proof``       ``scripts/scan_data_proof.sh``
 ``scan-shift-tile``       ``python3 scripts/scan_shift.py tile place`` (``final`` with
@@ -58,6 +60,7 @@ argument            effect
                     ``tb/cells/ICGx1_ASAP7_75t_R.sv``
 ``netlist``         the synthesized top and tile netlists (``1_2_yosys.v`` of each level) with
                     the kit cell models and ``tb/fakeram7_256x256.sv``
+``final``           the same with the routed netlists (``6_final.v`` of each level)
 ``+cycles=N``       checked core cycles, 600 by default
 ``+reset_cycles=N`` ``rst_n`` low for ``N`` cycles, 4 by default, for diagnosis only
 ``--selftest``      runs without asserting either reset, which must fail
@@ -92,6 +95,7 @@ argument        netlist
 ``synth``       ``build/flow/akepa_tile/results/asap7/akepa_tile/base/1_2_yosys.v``
 ``place``       written from ``3_place.odb`` of the tile by ``openroad`` (``write_verilog``),
                 with the SDFH scan flops
+``final``       ``6_final.v`` of the routed tile
 ``--selftest``  tile 3 takes a copy of the chosen netlist in which the output register of the
                 operand valid bit (``valid_east``) is replaced by an inverter, which must fail
 =============== ===============================================================================

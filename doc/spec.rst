@@ -474,10 +474,16 @@ um tall, with 10 um bands between the SRAM rows and the tile row.
   keep a 12 um pin channel. The east end reads and writes all six of its SRAMs, so the two
   channels between the state and gradient SRAMs are 24 um wide.
 - Pins: ``w_*`` on the west edge at the tile row's height, ``e_*`` on the east edge, the ring,
-  clocks, resets and test ports on the south edge, ``clk`` at its middle.
+  clocks, resets and test ports on the south edge. ``clk`` and the test ports sit at the middle of
+  that edge, ``rst_n``, ``ring_clk``, ``ring_rst_n`` and the ring data at x = 200 um, near the west
+  end. The job and table registers follow the ring pins, and they belong beside the west stream,
+  which copies the 1,024-bit decay table from them.
 - Clock: ``clk`` feeds a trunk along the south band to each tile's clock pin, at the middle of the
-  tile's south edge, balanced to the tile's insertion delay, with branches to the end columns. The
-  SRAM clock pins hang on the register tree. Adjacent tiles' clock pins are balanced within 10 ps.
+  tile's south edge, balanced to the tile's insertion delay. The register tree runs from the same
+  port to the end columns, with each clock gate beside its registers. Each SRAM has a feed of its
+  own from its earliest writer's clock path, 50 ps ahead of that writer at the slow corner and
+  35 ps at the fast one, for the macro's 50 ps input hold. The registers on port paths are balanced
+  to within 30 ps of their mean arrival. Adjacent tiles' clock pins are balanced within 10 ps.
 - Layers: tiles route signals on M1 to M6 and bring their supply up to M7 straps, which are their
   power pins. The top routes signals on M1 to M7. M8 and M9 carry power only.
 

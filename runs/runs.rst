@@ -25,10 +25,14 @@ P3    akepa      detailed placement      -162.9     -162.9       n/m    n/m     
 P4    akepa      detailed placement      -449.3     -15,005.6    n/m    n/m      n/m   61,341   90,387 um2   ``top-first-route.rst``
 P5    akepa      global route, stopped   -319.4 (1) -4,948 (1)   +5.0   3,194    n/m   61,098   90,335 um2   ``top-first-route.rst``
 P6    akepa      clock tree, stopped     -533.5 (1) -10,098 (1)  -134.2 n/m      n/m   60,892   90,313 um2   ``top-first-route.rst``
+P7    akepa      clock tree, stopped     -350.8 (3) n/m          n/m    n/m      n/m   n/m      n/m          ``top-clock-tree.rst``
+P8    akepa      detailed placement      -99.2      -423.1       n/m    n/m      n/m   60,749   90,295 um2   ``top-clock-tree.rst``
+P8    akepa      clock tree              -25.1 (1)  -303.0 (1)   -25.1  n/m      n/m   n/m      n/m          ``top-clock-tree.rst``
+P8b   akepa      clock tree              -42.4 (1)  -62.8 (1)    -49.2  n/m      n/m   n/m      n/m          ``top-clock-tree.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a
-5 ps hold margin. (2) Sign-off's own extraction, SS for setup and FF for hold; DRC is the
+5 ps hold margin. (3) Before the tree, after the repair that followed P7's cell moves. (2) Sign-off's own extraction, SS for setup and FF for hold; DRC is the
 router's count, and sign-off's deck judged none of its markers (``tile-clock-tree-and-route.rst``).
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by

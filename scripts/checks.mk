@@ -1,5 +1,6 @@
 # project checks beside sign-off
-.PHONY: scan-data-proof four-state four-state-netlist operand-latency operand-latency-place vt-share flat-timing checks-selftest
+.PHONY: scan-data-proof four-state four-state-netlist four-state-final operand-latency operand-latency-place
+.PHONY: operand-latency-final vt-share flat-timing checks-selftest
 
 scan-data-proof:
 	scripts/scan_data_proof.sh
@@ -10,11 +11,17 @@ four-state:
 four-state-netlist:
 	scripts/four_state.sh netlist
 
+four-state-final:
+	scripts/four_state.sh final
+
 operand-latency:
 	scripts/operand_latency.sh synth
 
 operand-latency-place:
 	scripts/operand_latency.sh place
+
+operand-latency-final:
+	scripts/operand_latency.sh final
 
 vt-share:
 	python3 scripts/vt_share.py

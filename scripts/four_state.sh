@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: scripts/four_state.sh [rtl|netlist] [--selftest] [+cycles=N] [+reset_cycles=N]
+# usage: scripts/four_state.sh [rtl|netlist|final] [--selftest] [+cycles=N] [+reset_cycles=N]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,7 +13,7 @@ selftest=0
 plusargs=()
 for argument in "$@"; do
     case "$argument" in
-        rtl|netlist) mode=$argument ;;
+        rtl|netlist|final) mode=$argument ;;
         --selftest) selftest=1 ;;
         +*) plusargs+=("$argument") ;;
         *) fail "unknown argument $argument" ;;
@@ -32,8 +32,10 @@ mkdir -p "$build"
 if [ "$mode" = rtl ]; then
     sources=(rtl/*.sv tb/fakeram7_256x256.sv tb/cells/ICGx1_ASAP7_75t_R.sv)
 else
-    top=build/flow/akepa/results/asap7/akepa/base/1_2_yosys.v
-    tile=build/flow/akepa_tile/results/asap7/akepa_tile/base/1_2_yosys.v
+    netlist=1_2_yosys.v
+    [ "$mode" = final ] && netlist=6_final.v
+    top=build/flow/akepa/results/asap7/akepa/base/$netlist
+    tile=build/flow/akepa_tile/results/asap7/akepa_tile/base/$netlist
     for netlist in "$top" "$tile"; do
         [ -f "$netlist" ] || fail "netlist $netlist not found"
     done

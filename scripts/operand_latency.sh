@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: scripts/operand_latency.sh [synth|place] [--selftest]
+# usage: scripts/operand_latency.sh [synth|place|final] [--selftest]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,7 +12,7 @@ stage=synth
 selftest=0
 for argument in "$@"; do
     case "$argument" in
-        synth|place) stage=$argument ;;
+        synth|place|final) stage=$argument ;;
         --selftest) selftest=1 ;;
         *) fail "unknown argument $argument" ;;
     esac
@@ -28,8 +28,9 @@ mkdir -p "$build"
 
 # tile netlist
 results=build/flow/akepa_tile/results/asap7/akepa_tile/base
-if [ "$stage" = synth ]; then
+if [ "$stage" = synth ] || [ "$stage" = final ]; then
     netlist=$results/1_2_yosys.v
+    [ "$stage" = final ] && netlist=$results/6_final.v
     [ -f "$netlist" ] || fail "gate-level tile netlist $netlist not found"
 else
     [ -f "$results/3_place.odb" ] || fail "placed tile database $results/3_place.odb not found"

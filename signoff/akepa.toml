@@ -36,3 +36,7 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset enters through its own akepa_reset_sync"
+
+# fakeram7_256x256 has no power model, so each SRAM is taken at 3 mW, an estimate
+[power]
+macro_mw.fakeram7_256x256 = 3.0

@@ -79,6 +79,12 @@ export FLOW_SDC = flow/akepa.flow.sdc
 export HOLD_SLACK_MARGIN = 5
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
+# global route
+# The repair after global routing spent 8 minutes on slew and 24 on timing, and was stopped with
+# setup at -113.4 ps and hold repair 250 iterations into 1,286 endpoints (run P8), so the top is
+# routed from the tree's own repair.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # timing ECO on the routed database, with 5 ps kept against sign-off's own extraction
 export ECO_SETUP_MARGIN = 5
 

@@ -28,6 +28,21 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 962 "clock gates: $gates moved to the median of their registers"
 
+# Synthesis maps every gate to ICGx1, whose branch below takes about 130 ps more than a free
+# leaf, so the gate is clocked that much before the registers that drive its enable. A stronger
+# gate on each wide branch shortens that lead (P8 after global route: -113.5 ps on an enable).
+if {[info exists ::env(CLOCK_GATE_MASTER)]} {
+  set master [[ord::get_db] findMaster $::env(CLOCK_GATE_MASTER)]
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+    if {[[[$inst findITerm GCLK] getNet] getITermCount] <= $::env(CLOCK_GATE_MIN_LOADS)} continue
+    $inst swapMaster $master
+    incr sized
+  }
+  utl::info FLW 966 "clock gates: $sized with more than $::env(CLOCK_GATE_MIN_LOADS) registers now $::env(CLOCK_GATE_MASTER)"
+}
+
 detailed_placement
 estimate_parasitics -placement
 repair_design

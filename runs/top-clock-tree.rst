@@ -1,0 +1,66 @@
+Top: clock tree and pins by the data flow (P7 and P8)
+=====================================================
+
+P6's tree failed for three reasons, each read from its paths. The tree builder moves every clock
+gate to the registers behind it after placement, so the enable nets were left long and
+unbuffered:
+
+::
+
+  _87630_/Y (NOR2x1_ASAP7_75t_R)   79.5 fF  1183.1 ps slew
+  _89224_/ENA (ICGx1_ASAP7_75t_R)           -1005.0   slack (VIOLATED)
+
+The gate ``_89224_`` had been placed at x = 433 um beside its enable logic, and the tree put it
+at x = 13 um beside its 128 registers. Second, the SRAM taps: a tap on a tree net within 120 um
+of the SRAM hangs its wire on that net, and only the tree's last levels pass that close, so two
+SRAMs came 200 ps behind their writers. Third, ``w_ready``: its whole cone, the ready register
+and the port block register with its reset synchronizer, sat at x = 445 um, 440 um from the
+pin.
+
+P7 repeated the tree on P6's placement with two changes. ``flow/akepa/pre_tree_moves.tcl`` moves
+each gate to the median of its registers before the tree, then repairs, and a first version
+also set ``w_ready``'s cone beside its pin. The ready register's own next-state logic stayed
+in the middle, and its input read -1,048.8 ps before repair and -350.8 ps after, so the cone
+move was dropped. The SRAM taps were moved to the tried net's pin nearest to the SRAM; five of
+the ten SRAMs still came 20 to 211 ps behind their writers (``gradient_even`` at 929.6 ps, its
+writer at 718.8 ps). P7 was stopped in repair.
+
+Two studies on P6's placement, outside the flow, settled the SRAM clocking. With the SRAMs left
+on the builder's tree, nine came 17 to 129 ps behind their earliest writers at the slow corner.
+With a feed of their own from the writer's clock path above its gate, started on a net early
+enough and driven by a tap buffer with repeaters every 100 um, all ten led by 51 to 65 ps at the
+slow corner, but two of them only by 3 ps and -5 ps at the fast one. The feed is now the SRAMs'
+clock (``flow/akepa/clock_balance.tcl``), with the fast corner held to a 35 ps lead as well. The same study found the registers on port paths spread 90.5 ps from their
+mean, against sign-off's 44.6 ps; ``flow/akepa/port_balance.tcl`` groups them by the gate or
+leaf buffer that clocks them and moves each group towards the mean.
+
+The cause of the misplaced west logic was the pins. ``rst_n`` and the ring pins stood at the
+middle of the south edge, so the job and table registers settled there, and the west stream's
+decay table and port control followed them over the 1,024-bit table copy. P8 puts those pins
+at x = 200 um (``flow/akepa/pins.tcl``), with ``clk`` and the test pins still at the middle,
+and repeats the flow from the floorplan.
+
+========================================= ============ ==========================
+figure                                    P6           P8
+========================================= ============ ==========================
+worst setup slack at placement            -92.3 ps     -99.2 ps
+total negative slack at placement         -92.3 ps     -423.1 ps
+worst endpoint at placement               ``w_ready``  ``control.registers.result[3]``
+SRAMs ahead of their earliest writer      8 of 10      10 of 10 (65 to 107 ps)
+port registers from their mean, slow      n/m          18.2 ps (fast 33.2 ps)
+worst setup slack after the tree          -533.5 ps    -25.1 ps
+total negative slack after the tree       -10,098 ps   -303.0 ps
+worst hold slack after the tree           -134.2 ps    -25.1 ps
+hold buffers                              16,691       4,313
+========================================= ============ ==========================
+
+Slack after the tree is from placement parasitics with propagated clocks, in a session of its
+own with the functional constraints. P8's placement misses are the status word read from the
+east stream's credits by the register block, now 800 um away at the west end (-99.2 ps), and four
+east-stream counter bits (-44.8 ps and better). After the tree, repair cleared both; the worst
+setup endpoint is a clock-gate enable (``_89341_/ENA``), and the worst hold endpoints are the
+query exponents of the east end. Hold repair used the kit's hold buffers (HB1xp67 to HB4xp67),
+which the platform bars everywhere with the other *xp* cells. It found 3,442 endpoints below
+its 5 ps margin and stopped with the east-end endpoints above still failing (RSZ-0064).
+
+P8's placement holds 60,749 cells, 90,295 um2 of cell area, 36.5% of the core, with 5.8% SLVT.
