@@ -147,7 +147,9 @@ signoff-top: final-top signoff-tile
 
 signoff-checks: signoff-top
 	$(MAKE) --no-print-directory -k flat-timing scan-shift-tile scan-shift-top clock-report \
-	  four-state-final operand-latency-final vt-share layout-checks-selftest SCAN_SHIFT_STAGE=final
+	  four-state-final operand-latency-final vt-share layout-checks-selftest SCAN_SHIFT_STAGE=final \
+	  CLOCK_ODB=build/flow/akepa/results/asap7/akepa/base/6_final.odb \
+	  CLOCK_SPEF=build/signoff/akepa/parasitics/{kit}.spef
 
 stage-times:
 	mkdir -p build/signoff

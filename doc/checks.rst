@@ -169,7 +169,8 @@ Clock report
 ------------
 
 ``scripts/clock_report.tcl`` reads the top's database after the clock tree (``CLOCK_ODB``,
-``4_cts.odb`` by default, and ``CLOCK_SPEF`` where extracted parasitics exist) in one session for
+``4_cts.odb`` by default, and ``CLOCK_SPEF`` where extracted parasitics exist, with ``{corner}``
+or ``{kit}`` in the path for ``slow`` or ``SS`` and so on) in one session for
 each mode and reports at the slow, fast and typical corners:
 
 - the clock arrival at each tile's ``clk`` pin and the skew between adjacent tiles, which fails

@@ -64,3 +64,34 @@ which the platform bars everywhere with the other *xp* cells. It found 3,442 end
 its 5 ps margin and stopped with the east-end endpoints above still failing (RSZ-0064).
 
 P8's placement holds 60,749 cells, 90,295 um2 of cell area, 36.5% of the core, with 5.8% SLVT.
+
+Global route
+------------
+
+P8's global route ended with no overflow after 16 rounds and 1,337,498 um of wire. Its first
+rounds overflowed over tile 7 and in the east column, where the north and south state and
+gradient SRAMs reach the east logic across the tile row; M7 is the only vertical layer over a
+tile. With global-route parasitics, setup fell to -121.1 ps on 2,433 endpoints. The flow's repair
+after global routing took 8 minutes on slew and 24 on timing, left setup at -113.4 ps (37
+endpoints, the worst of them clock-gate enables) and then started on 1,286 hold endpoints
+(-133.4 ps) at about 20 repairs a minute. It was stopped, and P8 was routed again from the
+tree's own repair (``SKIP_INCREMENTAL_REPAIR``). P8b, with the wide clock gates sized up, read
+-120.1 ps on a clock-gate enable after the same repair, so the sizing gains nothing once the wires
+are routed.
+
+The worst hold path after global routing shows the cause:
+
+::
+
+  Startpoint: tile7 ...  Endpoint: drain_east[159]$_DFF_P_   Corner: fast
+     3   55.7   11.7   15.6  441.7 ^ wire19119/Y (BUFx10_ASAP7_75t_SL)
+    16   66.1   40.8  166.6  608.3 ^ wire19118/Y (BUFx24_ASAP7_75t_SL)
+    28   22.1   19.9   72.4  680.7 ^ clkbuf_leaf_126_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+                             -99.8   slack (VIOLATED)
+
+A branch of the register tree reaches the east column from x = 823 um through two long-wire
+buffers that the tree builder added. Its last net spans 60 x 20 um and 16 loads, yet carries
+66.1 fF and takes 166.6 ps at the fast corner, because the global route took it over M4 in 45
+gcells around the crowded east logic. That branch arrives late at the east registers, which
+breaks hold from tile 7 and setup into the clock gates it feeds. Not done: a clock route with
+priority or a rule of its own in the east column, and room for it there.

@@ -232,7 +232,7 @@ if {[catch {
     set parasitics "placement estimate, clock wires as M5"
   } else {
     foreach {corner kit view} $corners {
-      set file [string map [list \{corner\} $corner] $spef]
+      set file [string map [list \{corner\} $corner \{kit\} $kit] $spef]
       if {![file exists $file]} {
         error "$file is missing"
       }
