@@ -8,13 +8,15 @@ accumulators, and streams both states east to the chunk matrix engine. The top (
 the west and east streams, the sequencer, the preload and drain paths, a register ring node and
 ten 256x256 SRAMs. It is built on ASAP7 at 1.12 GHz with OpenROAD-flow-scripts.
 
-![akepa after placement (run P2): tiles orange, SRAMs grey, cell density blue](runs/akepa-p2-place.png)
+![akepa after its clock tree (run P8): tiles orange, SRAMs grey, cell density blue](runs/akepa-p8-cts.png)
 
 **The block is not signed off.** The tile (`akepa_tile`) is routed to GDS and gives SIGNOFF PASS
-(run T8, after its timing ECO). The top (`akepa`) is placed. Its first clock tree and global
-route (run P5) overflowed at the east SRAMs, whose pin channels were widened for run P6, and
-P6's clock tree then stopped in hold repair at two SRAMs clocked behind their writers. Its
-routing, GDS and sign-off run are open, and every check that needs them stands in `signoff/pending`.
+(run T8, after its timing ECO). The top (`akepa`) took its first clock tree and global route in
+run P8, with the ring and reset pins moved to the west end, a clock feed of its own for each
+SRAM and the registers on port paths balanced to their mean. Global routing had no overflow, but
+a register-tree branch to the east column, routed around the crowded east logic, breaks hold
+from tile 7 and the setup of a few clock-gate enables (-113.4 ps). P8 is in detailed routing,
+and every check that needs its routed database stands in `signoff/pending`.
 The figures below are from the runs named in `runs/runs.rst` and from sign-off's own runs.
 
 Targets and results
@@ -23,17 +25,17 @@ Targets and results
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | clock, tile | 1.12 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +5.2 ps, hold +2.2 ps (sign-off, extracted) | T8 | met |
-| clock, top | as above | -92.3 ps at placement (one endpoint, `w_ready`); -533.5 ps after the clock tree (13 clock-gate enables) | P6 | open |
+| clock, top | as above | -99.2 ps at placement; after the clock tree -25.1 ps setup and -25.1 ps hold (placement parasitics); -113.4 ps setup after global routing | P8 | open |
 | accumulator loop slack, all 8 instances | at least 0 | +5.2 ps worst tile path in the tile alone; flat timing waits for the routed top | T8 | open |
 | throughput | at most 3,600 cycles per chunk | 3,452 | bench `workload` | met |
 | tile cells | 26,000 planned (limit 78,000 at synthesis) | 26,642 at synthesis | T8 | met |
 | top cells | 16,000 planned (limit 48,000 at synthesis) | 57,429 at synthesis | P6 | open |
-| SLVT share | at most 32% at each level | tile 12.9% (routed), top 5.8% (placed) | T8, P5 | met |
+| SLVT share | at most 32% at each level | tile 12.9% (routed), top 5.8% (placed) | T8, P8 | met |
 | tile utilization | 58% at the start | 58.0% (synthesis), 73% of the core after routing | T8 | met at the start |
-| top utilization | 52% | 37% | P5 | open (SRAM orientation, see the specification) |
-| channels between tiles | at most 10 um | 5.18 um | P5 | met |
+| top utilization | 52% | 36.5% | P8 | open (SRAM orientation, see the specification) |
+| channels between tiles | at most 10 um | 5.18 um | P8 | met |
 | adjacent tile clock skew | at most 10 ps at every corner | 0.6 ps on the placed P2 stand-in | clock report | open until the routed top |
-| same operand latency in every tile | identical | 2 cycles in all 8 tile netlists (synthesis and placement) | `make operand-latency` | met |
+| same operand latency in every tile | identical | 2 cycles in all 8 tile netlists (synthesis, placement and the routed tile) | `make operand-latency-final` | met |
 | scan chains | every chain shifts | tile 4 chains (routed), top 41 chains (placed) | `scripts/scan_shift.py` | tile met, top open |
 | testbench | passes on RTL, coverage 90%, mutants | 12 of 12 runs, 100% lines and branches, mutants pass at both levels | sign-off | met |
 | IR drop | 1.0% tile, 2.0% top, SRAMs at 3 mW (estimate) | tile 0.78% | T8 | tile met, top open |
