@@ -34,7 +34,8 @@ set swaps {}
 for {set round 0} {$round < 200} {incr round} {
   set worst [sta::worst_slack -max]
   if {$worst >= $margin} break
-  set path [find_timing_paths -path_delay max -group_path_count 1]
+  # one path comes back for each path group, the worst first
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
   set best ""
   set best_slack $worst
   foreach point [get_property $path points] {

@@ -29,10 +29,19 @@ P7    akepa      clock tree, stopped     -350.8 (3) n/m          n/m    n/m     
 P8    akepa      detailed placement      -99.2      -423.1       n/m    n/m      n/m   60,749   90,295 um2   ``top-clock-tree.rst``
 P8    akepa      clock tree              -25.1 (1)  -303.0 (1)   -25.1  n/m      n/m   n/m      n/m          ``top-clock-tree.rst``
 P8b   akepa      clock tree              -42.4 (1)  -62.8 (1)    -49.2  n/m      n/m   n/m      n/m          ``top-clock-tree.rst``
+P8b   akepa      global route, stopped   -120.1 (4) -1,059 (4)   n/m    0        n/m   n/m      n/m          ``top-clock-tree.rst``
+P8    akepa      global route, stopped   -113.4 (4) -1,023.5 (4) -133.4 0        n/m   n/m      n/m          ``top-clock-tree.rst``
+P8    akepa      global route, again     -335.7 (4) n/m          -99.8  0        n/m   n/m      n/m          ``top-clock-tree.rst``
+P8    akepa      detailed route          n/m        n/m          n/m    0        0     n/m      n/m          ``top-clock-tree.rst``
+P9w   akepa      detailed placement      -195.3     -2,564.3     n/m    n/m      n/m   60,718   90,304 um2   ``top-clock-tree.rst``
+P9w   akepa      clock tree              -29.5 (1)  -524.1 (1)   -51.3  n/m      n/m   n/m      n/m          ``top-clock-tree.rst``
+P9w   akepa      global route            -303.1 (4) n/m          -159.6 0        n/m   n/m      n/m          ``top-clock-tree.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a
-5 ps hold margin. (3) Before the tree, after the repair that followed P7's cell moves. (2) Sign-off's own extraction, SS for setup and FF for hold; DRC is the
+5 ps hold margin. (3) Before the tree, after the repair that followed P7's cell moves.
+(4) With global-route parasitics; P8b and the first P8 route after the flow's setup repair (hold
+at the start of its repair), the second P8 route with none, which is the one detailed-routed. P9w is a study of a 1,080 um wide die, outside the committed floorplan. (2) Sign-off's own extraction, SS for setup and FF for hold; DRC is the
 router's count, and sign-off's deck judged none of its markers (``tile-clock-tree-and-route.rst``).
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by

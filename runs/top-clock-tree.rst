@@ -71,11 +71,12 @@ Global route
 P8's global route ended with no overflow after 16 rounds and 1,337,498 um of wire. Its first
 rounds overflowed over tile 7 and in the east column, where the north and south state and
 gradient SRAMs reach the east logic across the tile row; M7 is the only vertical layer over a
-tile. With global-route parasitics, setup fell to -121.1 ps on 2,433 endpoints. The flow's repair
+tile. With global-route parasitics, setup fell to -189.3 ps on 2,433 endpoints. The flow's repair
 after global routing took 8 minutes on slew and 24 on timing, left setup at -113.4 ps (37
 endpoints, the worst of them clock-gate enables) and then started on 1,286 hold endpoints
 (-133.4 ps) at about 20 repairs a minute. It was stopped, and P8 was routed again from the
-tree's own repair (``SKIP_INCREMENTAL_REPAIR``). P8b, with the wide clock gates sized up, read
+tree's own repair (``SKIP_INCREMENTAL_REPAIR``), which read -335.7 ps of setup and -99.8 ps of
+hold with global-route parasitics and the flow's constraints. P8b, with the wide clock gates sized up, read
 -120.1 ps on a clock-gate enable after the same repair, so the sizing gains nothing once the wires
 are routed.
 
@@ -95,3 +96,39 @@ buffers that the tree builder added. Its last net spans 60 x 20 um and 16 loads,
 gcells around the crowded east logic. That branch arrives late at the east registers, which
 breaks hold from tile 7 and setup into the clock gates it feeds. Not done: a clock route with
 priority or a rule of its own in the east column, and room for it there.
+
+Detailed route
+--------------
+
+P8's detailed route from the second global route ended clean after seven rounds and 1 h 59 min
+at 8 threads (peak 25.9 GB), with 1,200,038 um of wire:
+
+======== ===========
+round    violations
+======== ===========
+0        26,666
+1        3,158
+2        1,702
+3        68
+4        2
+5        2
+6        0
+======== ===========
+
+The timing ECO that follows stopped before its first swap (STA-2201): at the top
+``find_timing_paths -group_path_count 1`` returns one path for each of the three path groups,
+where the tile has one. The stage now takes the worst of them; P8's database went on to the
+finish without swaps.
+
+A study outside the committed floorplan
+---------------------------------------
+
+P9w repeated P8 on a die 1,080 um wide, with the six state and gradient SRAMs moved 104 um east,
+clear of the tile row, so that the east logic and the SRAM pin channels no longer sit above and
+below tile 7. Placement read -195.3 ps (total -2,564.3 ps), led by the east stream's pair counter,
+whose enable now crosses six long-wire buffers, at 33.0% utilization. After the tree it read
+-29.5 ps of setup and -51.3 ps of hold, with the clock-gate enables met, and its global route had
+no overflow after 11 rounds. With global-route parasitics and no repair it read -303.1 ps of setup
+and -159.6 ps of hold, worse than P8, since the paths between the west and east ends grew by the
+same 104 um. A wider die alone is therefore no cure. The pair counter's enable and the status read
+from the east stream each want a register, and the east clock branch wants a route of its own.
