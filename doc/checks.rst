@@ -140,7 +140,10 @@ stopped, then the ring chain with ``clk`` stopped. A chain passes only if what l
 after the flush. The measured lengths must add up to the number of SDFH flops in the netlist.
 
 Only the cells that reach a scan flop's SI, SE or CLK, a clock gate's SE or CLK, or a scan
-port are simulated, and the timing checks of the copied flop models are left out. Pins that
+port are simulated, and the timing checks of the copied flop models are left out. Each flop
+output gets 100 ps instead, while gates and buffers stay at zero delay. Without it, a flop whose
+clock passes more buffers of a built tree takes the value that its predecessor launched in the
+same time step, and six chains of the routed top read 1 to 5 flops short. Pins that
 only these cells leave open float, which can fail a run but not pass one; ``--full`` simulates
 the whole netlist (about 45 s for the tile). ``STAGE`` is ``place`` (the netlist written from
 ``3_place.odb``) or ``final`` (``6_final.v``); the top reads the tile's netlist of the same

@@ -483,6 +483,14 @@ def without_timing(match):
     function = re.sub(r"\bdelayed_(" + "|".join(inputs) + r")\b", r"\1", function)
     if re.search(r"\bdelayed_\w+\b(?<!__bar)", function):
         raise Failure(f"unexpected layout of the kit model {module.split('(')[0]}")
+    # Each flop output gets 100 ps, and clock gates none. Without it a flop whose clock passes
+    # through more buffers of a built tree takes, in the same time step, the value that the flop
+    # before it has just launched, and the chain reads short.
+    outputs = re.split(r"[\s,]+", re.search(r"\boutput\s+([^;]*);", module).group(1).strip())
+    for output in outputs if "altos_dff (" in function else []:
+        function, count = re.subn(rf"\b(buf|not)\s*\(\s*{output}\s*,", rf"\1 #0.1 ({output},", function)
+        if count != 1:
+            raise Failure(f"unexpected layout of the kit model {module.split('(')[0]}")
     return function + module[timing.end():]
 
 

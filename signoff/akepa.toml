@@ -40,3 +40,35 @@ reason = "each reset enters through its own akepa_reset_sync"
 # fakeram7_256x256 has no power model, so each SRAM is taken at 3 mW, an estimate
 [power]
 macro_mw.fakeram7_256x256 = 3.0
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["control.acknowledge", "control.request"]
+modes = ["func"]
+reason = "the four-phase request and acknowledge between the ring node and the core registers, each through its akepa_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["control.core_blocked"]
+modes = ["func"]
+reason = "the ring node sees the core's reset through its own akepa_reset_sync and refuses requests meanwhile"
+
+[[crossing]]
+scheme = "qualified"
+from = ["control.registers.request_count", "control.registers.command_index*", "control.registers.pairs_index*", "control.registers.request_address", "control.registers.request_words"]
+modes = ["func"]
+reason = "request words and their address, written in the ring domain and held stable while the request is high; the core reads them only after the request synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["control.registers.result"]
+to = ["control.ring_node.snapshot"]
+modes = ["func"]
+reason = "the status word is loaded only while the acknowledge is low and held while it is high; the ring node samples it after the acknowledge synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["tile*.scan_in"]
+modes = ["func"]
+reason = "scan data into the tiles' chains, read only while shifting; with scan_en at 0 every scan flop takes D (scripts/scan_data_proof.sh)"
