@@ -33,6 +33,7 @@ P8b   akepa      global route, stopped   -120.1 (4) -1,059 (4)   n/m    0       
 P8    akepa      global route, stopped   -113.4 (4) -1,023.5 (4) -133.4 0        n/m   n/m      n/m          ``top-clock-tree.rst``
 P8    akepa      global route, again     -335.7 (4) n/m          -99.8  0        n/m   n/m      n/m          ``top-clock-tree.rst``
 P8    akepa      detailed route          n/m        n/m          n/m    0        0     n/m      n/m          ``top-clock-tree.rst``
+P8    akepa      GDS, sign-off run       -331.2 (2) -187,500 (2) -106.3 0        0     n/m      11,371 um2   ``top-clock-tree.rst``
 P9w   akepa      detailed placement      -195.3     -2,564.3     n/m    n/m      n/m   60,718   90,304 um2   ``top-clock-tree.rst``
 P9w   akepa      clock tree              -29.5 (1)  -524.1 (1)   -51.3  n/m      n/m   n/m      n/m          ``top-clock-tree.rst``
 P9w   akepa      global route            -303.1 (4) n/m          -159.6 0        n/m   n/m      n/m          ``top-clock-tree.rst``
@@ -45,7 +46,7 @@ at the start of its repair), the second P8 route with none, which is the one det
 router's count, and sign-off's deck judged none of its markers (``tile-clock-tree-and-route.rst``).
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by
-``signoff run --record``.
+``signoff run --record``. P8's cell area is sign-off's figure for the top's own cells.
 
 P1's and P2's cell counts include the 18 macros and their areas the macros' area.
 The trial synthesis of the arithmetic units, outside the flow, is recorded in

@@ -132,3 +132,40 @@ no overflow after 11 rounds. With global-route parasitics and no repair it read 
 and -159.6 ps of hold, worse than P8, since the paths between the west and east ends grew by the
 same 104 um. A wider die alone is therefore no cure. The pair counter's enable and the status read
 from the east stream each want a register, and the east clock branch wants a route of its own.
+
+Sign-off of the routed top
+--------------------------
+
+P8 went to GDS without the timing ECO and took its first whole sign-off run; ``drc``, ``lvs``
+and ``crossings`` ran again in a second command once the GDS had been written and the ring
+crossings listed. The project's own checks ran on the same layout.
+
+======================================== =====================================================
+check                                    P8
+======================================== =====================================================
+setup, SS                                -331.2 ps, 2,778 of 24,217 endpoints, in the east end
+e_valid against its budget               -42.6 ps
+hold, SS / TT / FF                       -57.4 / -76.6 / -106.3 ps (1,185 endpoints at FF)
+port skew, SS                            104.5 ps against 44.6 ps (``control.east_request``)
+clock-pin slew, TT                       288.3 ps against 60 ps, 131 of 16,783 pins
+slew, SS                                 1,135 pins over, worst 871 ps against 320 ps
+static IR drop                           332.5% (VSS), 313.8% (VDD) at clock buffers in the bands
+cells (sign-off's count)                 54,161 against 48,000
+equivalence, gate simulation, structure  pass
+placement, macros, grid, power           pass
+crossings, lvs                           pass (second command)
+flat timing, loop setup                  +80.5 ps in all eight instances
+flat timing, hold tile7 to top, FF       -131.7 ps
+adjacent tile clock skew, SS             34.7 ps (tile3 to tile4)
+scan shift, routed top                   41 chains, 51,825 flops, pass
+four-state, routed netlists              pass
+======================================== =====================================================
+
+The setup, hold, slew, skew and flat-timing misses all sit in the east end, where the east
+column's clock branch comes late, and at the boundary from tile 7 into it. The IR figure points at
+cells in the 10 um bands beside the tile row that reach the grid only through a very high
+resistance; that is not yet diagnosed. Sign-off also finds 4,110 of 16,780 registers whose next
+state differs from the RTL in its own comparison, while its equivalence check proves the final
+netlist equal to the synthesized one and the testbench passes on both netlists; that is not yet
+diagnosed either. The adjacent-tile skew of 34.7 ps sits where the H-tree's two halves meet,
+between tile 3 and tile 4.

@@ -179,6 +179,7 @@ if {[info exists ::env(FLAT_CORNER)]} {
       || ![regexp {Found (\d+) partially unannotated drivers\.} $text -> partial]} {
     stop "unparsed annotation report $annotation"
   }
+  # An output that drives nothing, such as a dummy load of the tree builder, needs no parasitics.
   if {$unannotated + $partial > 0} {
     set levels {}
     set section ""
@@ -186,6 +187,12 @@ if {[info exists ::env(FLAT_CORNER)]} {
       if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} continue
       if {![regexp {^ (\S+)$} $line -> pin]} continue
       if {$unannotated > 0 && $section ne "unannotated"} continue
+      set driver [get_pins -quiet $pin]
+      if {$driver ne ""} {
+        set net [get_nets -quiet -of_objects $driver]
+        if {$net eq "" || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+            && [llength [get_ports -quiet -of_objects $net]] == 0)} continue
+      }
       set level [lindex [split $pin /] 0]
       if {$level ni $tiles || ![string match */* $pin]} {
         set level top
@@ -196,8 +203,10 @@ if {[info exists ::env(FLAT_CORNER)]} {
     dict for {level count} $levels {
       lappend named "$level ($count drivers)"
     }
-    stop "not annotated: [join [lsort $named] {, }]; $unannotated drivers without parasitics\
-      and $partial with part of their loads, see $annotation"
+    if {[llength $named]} {
+      stop "not annotated: [join [lsort $named] {, }]; $unannotated drivers without parasitics\
+        and $partial with part of their loads, see $annotation"
+    }
   }
 
   # accumulator loops at the slow corner

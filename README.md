@@ -8,15 +8,17 @@ accumulators, and streams both states east to the chunk matrix engine. The top (
 the west and east streams, the sequencer, the preload and drain paths, a register ring node and
 ten 256x256 SRAMs. It is built on ASAP7 at 1.12 GHz with OpenROAD-flow-scripts.
 
-![akepa after its clock tree (run P8): tiles orange, SRAMs grey, cell density blue](runs/akepa-p8-cts.png)
+![akepa routed (run P8): tiles orange, SRAMs grey, cell density blue](runs/akepa-p8-route.png)
 
 **The block is not signed off.** The tile (`akepa_tile`) is routed to GDS and gives SIGNOFF PASS
-(run T8, after its timing ECO). The top (`akepa`) took its first clock tree and global route in
-run P8, with the ring and reset pins moved to the west end, a clock feed of its own for each
-SRAM and the registers on port paths balanced to their mean. Global routing had no overflow, but
-a register-tree branch to the east column, routed around the crowded east logic, breaks hold
-from tile 7 and the setup of a few clock-gate enables (-113.4 ps). P8 is in detailed routing,
-and every check that needs its routed database stands in `signoff/pending`.
+(run T8, after its timing ECO). The top (`akepa`) is routed to GDS in run P8, with no routing
+violation left, and its first whole sign-off run has been made. It misses setup (-331.2 ps at
+SS) and hold (-106.3 ps at FF) in the east end, the clock slew and port skew of the same region,
+the slew limits, the size bar and static IR drop. The cause read from the paths is a branch of
+the register tree that reaches the east column around the crowded east logic and arrives late
+there (`runs/top-clock-tree.rst`). Every miss stands in `signoff/pending` with its figure. The
+top's layout figures come from the flow as committed in 74441dd, before the timing ECO stage was
+mended; the checks of the routed top from this commit.
 The figures below are from the runs named in `runs/runs.rst` and from sign-off's own runs.
 
 Targets and results
@@ -25,20 +27,20 @@ Targets and results
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | clock, tile | 1.12 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +5.2 ps, hold +2.2 ps (sign-off, extracted) | T8 | met |
-| clock, top | as above | -99.2 ps at placement; after the clock tree -25.1 ps setup and -25.1 ps hold (placement parasitics); -113.4 ps setup after global routing | P8 | open |
-| accumulator loop slack, all 8 instances | at least 0 | +5.2 ps worst tile path in the tile alone; flat timing waits for the routed top | T8 | open |
+| clock, top | as above | setup -331.2 ps at SS, hold -106.3 ps at FF (sign-off, extracted) | P8 | open |
+| accumulator loop slack, all 8 instances | at least 0 | +80.5 ps in every instance (flat timing, SS) | P8 | met |
 | throughput | at most 3,600 cycles per chunk | 3,452 | bench `workload` | met |
 | tile cells | 26,000 planned (limit 78,000 at synthesis) | 26,642 at synthesis | T8 | met |
-| top cells | 16,000 planned (limit 48,000 at synthesis) | 57,429 at synthesis | P6 | open |
+| top cells | 16,000 planned (limit 48,000 at synthesis) | 57,429 at synthesis, 54,161 by sign-off's count | P8 | open |
 | SLVT share | at most 32% at each level | tile 12.9% (routed), top 5.8% (placed) | T8, P8 | met |
 | tile utilization | 58% at the start | 58.0% (synthesis), 73% of the core after routing | T8 | met at the start |
 | top utilization | 52% | 36.5% | P8 | open (SRAM orientation, see the specification) |
 | channels between tiles | at most 10 um | 5.18 um | P8 | met |
-| adjacent tile clock skew | at most 10 ps at every corner | 0.6 ps on the placed P2 stand-in | clock report | open until the routed top |
+| adjacent tile clock skew | at most 10 ps at every corner | 34.7 ps between tile3 and tile4 at SS, 25.8 ps at FF | P8, clock report | open |
 | same operand latency in every tile | identical | 2 cycles in all 8 tile netlists (synthesis, placement and the routed tile) | `make operand-latency-final` | met |
-| scan chains | every chain shifts | tile 4 chains (routed), top 41 chains (placed) | `scripts/scan_shift.py` | tile met, top open |
+| scan chains | every chain shifts | tile 4 chains, top 41 chains (51,825 scan flops), both routed | P8, `scripts/scan_shift.py` | met |
 | testbench | passes on RTL, coverage 90%, mutants | 12 of 12 runs, 100% lines and branches, mutants pass at both levels | sign-off | met |
-| IR drop | 1.0% tile, 2.0% top, SRAMs at 3 mW (estimate) | tile 0.78% | T8 | tile met, top open |
+| IR drop | 1.0% tile, 2.0% top, SRAMs at 3 mW (estimate) | tile 0.78%, top 332.5% at clock buffers in the bands | T8, P8 | tile met, top open |
 
 What is in the repository
 -------------------------
