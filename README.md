@@ -72,7 +72,7 @@ runs the operand-latency, threshold-voltage and scan-data checks and the self-te
 project's checks. `make signoff` rebuilds both levels from committed files into `build/`, to GDS
 with their timing ECO stage, runs `signoff run` on the tile and then on the top, runs the
 project's checks on the routed netlists (flat timing, scan shift, clock report, four-state,
-threshold share) and writes the stage times to `build/signoff/stage_times.txt`. It takes hours
+operand latency, threshold share) and writes the stage times to `build/signoff/stage_times.txt`. It takes hours
 and runs outside continuous integration.
 
 Open items stand in `signoff/pending`, each with its figure.
