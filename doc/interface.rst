@@ -181,7 +181,8 @@ bit  name                  meaning
 6    malformed             the last request to this node was malformed
 ==== ===================== ======================================================================
 
-Bits 2 to 5 are the snapshot returned with the last acknowledge.
+Bits 2 to 5 are the snapshot returned with the last acknowledge. The east stream's part of
+*running* is registered, so the bit follows the east stream one core cycle late.
 
 Where requests meet
 -------------------

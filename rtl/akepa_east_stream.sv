@@ -84,6 +84,7 @@ module akepa_east_stream #(
     logic [1:0]  state_index;
     logic [7:0]  address;
     logic [15:0] pairs_left;
+    logic        last_address;
     logic        zero_state;
 
     assign zero_state = ~final_state && state_index == 2'd0 && first_pair;
@@ -140,6 +141,7 @@ module akepa_east_stream #(
             pair_parity <= 1'b0;
             state_index <= 2'd0;
             address <= 8'd0;
+            last_address <= 1'b0;
             pairs_left <= 16'd0;
         end else if (job_take) begin
             active <= 1'b1;
@@ -147,10 +149,12 @@ module akepa_east_stream #(
             first_pair <= 1'b1;
             state_index <= 2'd0;
             address <= 8'd0;
+            last_address <= 1'b0;
             pairs_left <= job_queue[job_read_pointer];
         end else if (advance) begin
             address <= address + 8'd1;
-            if (address == 8'd255) begin
+            last_address <= address == 8'd254;
+            if (last_address) begin
                 if (final_state) begin
                     active <= 1'b0;
                 end else if (state_index == 2'd3) begin
@@ -284,6 +288,9 @@ module akepa_east_stream #(
     end
 
     assign e_valid = out_valid && ~port_block;
-    assign east_busy = active || job_count != 2'd0 || credits != ALL_CREDITS || out_valid || skid_valid;
+    // registered, because the status register that reads it stands at the west end of the block
+    always_ff @(posedge clk) begin
+        east_busy <= active || job_count != 2'd0 || credits != ALL_CREDITS || out_valid || skid_valid;
+    end
 
 endmodule
