@@ -458,6 +458,14 @@ Clock gates are ASAP7 integrated clock gates behind ``akepa_clock_gate``, or ins
 for register enables, and every gate's test enable is ``test_mode``. A gate's enable includes the
 synchronous reset, so registers behind a gate are reset too.
 
+The flip-flops that synthesis may use (DFFHQN, and SDFH after the swap) have only an inverting
+output. A wide register that drives an SRAM, a tile pin, an output port or another register with no
+logic between them therefore holds its data inverted, and its inverting output drives the load
+without an inverter. This applies to the SRAM write data, both tile buses, ``e_data``, the west
+stream's copy of the decay table, the block exponents, the east stream's segment queue, the queues
+and held quarters of the preload path and the long hauls, where every stage holds the complement of
+the one before. No value at a port, an SRAM or a tile pin changes.
+
 Floorplan
 ---------
 
@@ -512,8 +520,8 @@ IR drop share              1.0% tile,        3% per rail shared between the leve
 ========================== ================= =====================================================
 
 Synthesis restates the planned cell counts. A tile comes to 26,642 cells against the 26,000
-planned. The top comes to 57,429 cells against the 16,000 planned: about 15,700 of them are
+planned. The top comes to 47,228 cells by sign-off's count (buffers and ties aside) against the
+16,000 planned, within the size limit of 48,000 synthesized cells. About 16,500 of them are
 flip-flops of the 512-bit buffer ports (SRAM write and read registers, row segment queues), the
 long-haul pipelines, the west stream's own copy of the decay table and the checkpoint row segment
-register, which the first estimate did not count. The top therefore misses the size limit of
-48,000 synthesized cells, and the miss is listed with these figures.
+register, which the first estimate did not count.

@@ -191,8 +191,8 @@ cleared by the reset, and 4 were refused by the core.
 Mutants
 ~~~~~~~
 
-The runs catch 29 of the 30 mutants drawn over all modules of ``akepa`` and all 20 drawn in
-control logic. The survivor is listed here, because no sequence of port values can show it.
+The runs catch 28 of the 30 mutants drawn over all modules of ``akepa`` and 19 of the 20 drawn in
+control logic. The survivors are listed here, because no sequence of port values can show them.
 
 ============================================ ==========================================================
 mutant                                       reason it changes no output
@@ -205,6 +205,13 @@ reset value of a tile's ``tag_east`` set to  Every tile leaves reset in the same
                                              before any request reaches it. The drain normalizer
                                              takes only result cycles, so the spurious arm that
                                              leaves tile 7 is dropped as well.
+reset dropped from a state buffer's          The register loads the SRAM enable of the cycle before,
+``read_pending``                             and that enable is cleared by the same reset, so the
+                                             register is clear from the second reset cycle on. The
+                                             core logic sees at least two cycles of reset.
+stage 2 of the eastward checkpoint haul's    Stage 1 is cleared in the first reset cycle, so from the
+valid loaded during reset                    second one stage 2 takes its complement, which is the
+                                             reset value of stage 2 as well.
 ============================================ ==========================================================
 
 At the tile level the runs catch all 30 mutants and 19 of the 20 in control logic. The survivor

@@ -2,8 +2,20 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# registers under their RTL names
+# Sign-off's rtl check pairs registers by name, and widened arrays, merged copies and recoded
+# state machines left 4,110 of the top's registers unpaired (P8). The tile passes without this.
+set fsm_args {}
+if {[info exists ::env(SYNTH_KEEP_REGISTERS)] && $::env(SYNTH_KEEP_REGISTERS)} {
+  yosys proc
+  memory_collect
+  memory_map
+  setattr -set keep 1 t:\$dff t:\$adff t:\$aldff t:\$dffsr t:\$dlatch
+  set fsm_args -nofsm
+}
+
 # coarse and fine generic synthesis
-set synth_args [concat $::env(SYNTH_ARGS) \
+set synth_args [concat $::env(SYNTH_ARGS) {*}$fsm_args \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run :fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args

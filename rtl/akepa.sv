@@ -289,6 +289,9 @@ module akepa (
     end
 
     // eastward long haul, one stage about every 200 um
+    // Every stage holds the complement of the one before, because the library's flip-flops have
+    // only an inverting output and a true copy would need an inverter per bit and stage. The
+    // stage count is even, so the last stage holds the true value.
     logic         checkpoint_haul_valid [HAUL_STAGES];
     logic [138:0] checkpoint_haul [HAUL_STAGES];
     logic         read_haul_valid [HAUL_STAGES];
@@ -302,37 +305,37 @@ module akepa (
     always_ff @(posedge clk) begin
         if (core_reset) begin
             for (int s = 0; s < HAUL_STAGES; s++) begin
-                checkpoint_haul_valid[s] <= 1'b0;
-                read_haul_valid[s] <= 1'b0;
-                descriptor_haul_valid[s] <= 1'b0;
-                job_haul_valid[s] <= 1'b0;
+                checkpoint_haul_valid[s] <= s % 2 == 0;
+                read_haul_valid[s] <= s % 2 == 0;
+                descriptor_haul_valid[s] <= s % 2 == 0;
+                job_haul_valid[s] <= s % 2 == 0;
             end
         end else begin
-            checkpoint_haul_valid[0] <= west_checkpoint_valid;
-            read_haul_valid[0] <= west_read_valid;
-            descriptor_haul_valid[0] <= west_descriptor_valid;
-            job_haul_valid[0] <= west_job_valid;
+            checkpoint_haul_valid[0] <= ~west_checkpoint_valid;
+            read_haul_valid[0] <= ~west_read_valid;
+            descriptor_haul_valid[0] <= ~west_descriptor_valid;
+            job_haul_valid[0] <= ~west_job_valid;
             for (int s = 1; s < HAUL_STAGES; s++) begin
-                checkpoint_haul_valid[s] <= checkpoint_haul_valid[s-1];
-                read_haul_valid[s] <= read_haul_valid[s-1];
-                descriptor_haul_valid[s] <= descriptor_haul_valid[s-1];
-                job_haul_valid[s] <= job_haul_valid[s-1];
+                checkpoint_haul_valid[s] <= ~checkpoint_haul_valid[s-1];
+                read_haul_valid[s] <= ~read_haul_valid[s-1];
+                descriptor_haul_valid[s] <= ~descriptor_haul_valid[s-1];
+                job_haul_valid[s] <= ~job_haul_valid[s-1];
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        checkpoint_haul[0] <= {west_checkpoint_slot, west_checkpoint_address, west_checkpoint_beat, west_checkpoint_data};
-        read_haul[0] <= {west_read_buffer, west_read_address};
-        query_haul[0] <= {west_query_buffer, west_query_block};
-        descriptor_haul[0] <= {west_descriptor_buffer, west_descriptor_block, west_descriptor_exponent};
-        job_haul[0] <= west_job_pairs;
+        checkpoint_haul[0] <= ~{west_checkpoint_slot, west_checkpoint_address, west_checkpoint_beat, west_checkpoint_data};
+        read_haul[0] <= ~{west_read_buffer, west_read_address};
+        query_haul[0] <= ~{west_query_buffer, west_query_block};
+        descriptor_haul[0] <= ~{west_descriptor_buffer, west_descriptor_block, west_descriptor_exponent};
+        job_haul[0] <= ~west_job_pairs;
         for (int s = 1; s < HAUL_STAGES; s++) begin
-            checkpoint_haul[s] <= checkpoint_haul[s-1];
-            read_haul[s] <= read_haul[s-1];
-            query_haul[s] <= query_haul[s-1];
-            descriptor_haul[s] <= descriptor_haul[s-1];
-            job_haul[s] <= job_haul[s-1];
+            checkpoint_haul[s] <= ~checkpoint_haul[s-1];
+            read_haul[s] <= ~read_haul[s-1];
+            query_haul[s] <= ~query_haul[s-1];
+            descriptor_haul[s] <= ~descriptor_haul[s-1];
+            job_haul[s] <= ~job_haul[s-1];
         end
     end
 
@@ -432,7 +435,7 @@ module akepa (
         .group_data           (group_data)
     );
 
-    // westward long haul
+    // westward long haul, complemented stage by stage like the eastward one
     logic         credit_haul [HAUL_STAGES];
     logic         preload_haul_valid [HAUL_STAGES];
     logic [127:0] preload_haul [HAUL_STAGES];
@@ -442,28 +445,28 @@ module akepa (
     always_ff @(posedge clk) begin
         if (core_reset) begin
             for (int s = 0; s < HAUL_STAGES; s++) begin
-                credit_haul[s] <= 1'b0;
-                preload_haul_valid[s] <= 1'b0;
-                consumed_haul[s] <= 12'd0;
+                credit_haul[s] <= s % 2 == 0;
+                preload_haul_valid[s] <= s % 2 == 0;
+                consumed_haul[s] <= {12{s % 2 == 0}};
             end
         end else begin
-            credit_haul[0] <= checkpoint_credit;
-            preload_haul_valid[0] <= group_valid;
-            consumed_haul[0] <= consumed_row_blocks;
+            credit_haul[0] <= ~checkpoint_credit;
+            preload_haul_valid[0] <= ~group_valid;
+            consumed_haul[0] <= ~consumed_row_blocks;
             for (int s = 1; s < HAUL_STAGES; s++) begin
-                credit_haul[s] <= credit_haul[s-1];
-                preload_haul_valid[s] <= preload_haul_valid[s-1];
-                consumed_haul[s] <= consumed_haul[s-1];
+                credit_haul[s] <= ~credit_haul[s-1];
+                preload_haul_valid[s] <= ~preload_haul_valid[s-1];
+                consumed_haul[s] <= ~consumed_haul[s-1];
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        preload_haul[0] <= group_data;
-        answer_haul[0] <= exponent_answer;
+        preload_haul[0] <= ~group_data;
+        answer_haul[0] <= ~exponent_answer;
         for (int s = 1; s < HAUL_STAGES; s++) begin
-            preload_haul[s] <= preload_haul[s-1];
-            answer_haul[s] <= answer_haul[s-1];
+            preload_haul[s] <= ~preload_haul[s-1];
+            answer_haul[s] <= ~answer_haul[s-1];
         end
     end
 

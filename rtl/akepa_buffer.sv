@@ -99,15 +99,21 @@ module akepa_buffer (
         end
     end
 
+    // The write data is held inverted, so that the flip-flops' inverting outputs drive the SRAMs
+    // without an inverter on each of the 512 bits.
+    logic [511:0] inverted_write_data;
+
     for (genvar quarter = 0; quarter < 4; quarter++) begin : write_quarter
         always_ff @(posedge clk) begin
             if (drain_quarter && drain_group == quarter) begin
-                sram_write_data[128*quarter +: 128] <= drain_data;
+                inverted_write_data[128*quarter +: 128] <= ~drain_data;
             end else if (checkpoint_grant) begin
-                sram_write_data[128*quarter +: 128] <= checkpoint_data[128*quarter +: 128];
+                inverted_write_data[128*quarter +: 128] <= ~checkpoint_data[128*quarter +: 128];
             end
         end
     end
+
+    assign sram_write_data = ~inverted_write_data;
 
     // read data
     logic read_pending;
@@ -143,17 +149,17 @@ module akepa_buffer (
         end
     end
 
-    // block exponents
-    logic [7:0] exponent_table [32];
+    // block exponents, held inverted like the write data
+    logic [7:0] inverted_exponents [32];
 
     always_ff @(posedge clk) begin
         if (exponent_write) begin
-            exponent_table[exponent_block] <= exponent_value;
+            inverted_exponents[exponent_block] <= ~exponent_value;
         end
     end
 
     for (genvar block = 0; block < 32; block++) begin : exponent_flat
-        assign exponents[8*block +: 8] = exponent_table[block];
+        assign exponents[8*block +: 8] = ~inverted_exponents[block];
     end
 
 endmodule

@@ -236,9 +236,11 @@ module akepa_east_stream #(
         end
     end
 
+    // Entries are held inverted, because the read data selection ends in an inverting gate, which
+    // then drives the entries without an inverter.
     always_ff @(posedge clk) begin
         if (return_valid[2]) begin
-            queue[queue_write_pointer] <= return_data;
+            queue[queue_write_pointer] <= ~return_data;
         end
     end
 
@@ -253,7 +255,7 @@ module akepa_east_stream #(
         for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
             for (int quarter = 0; quarter < 4; quarter++) begin
                 if (queue_read_pointer == POINTER_WIDTH'(entry) && beat_index == 2'(quarter)) begin
-                    head_beat = head_beat | queue[entry][128*quarter +: 128];
+                    head_beat = head_beat | ~queue[entry][128*quarter +: 128];
                 end
             end
         end
@@ -276,16 +278,21 @@ module akepa_east_stream #(
         end
     end
 
+    // e_data is held inverted, so that the flip-flops' inverting outputs drive the port directly
+    logic [127:0] inverted_data;
+
     always_ff @(posedge clk) begin
         if (beat_move && out_valid && ~transfer) begin
             skid_data <= head_beat;
         end
         if (beat_move && (~out_valid || transfer)) begin
-            e_data <= head_beat;
+            inverted_data <= ~head_beat;
         end else if (transfer && skid_valid) begin
-            e_data <= skid_data;
+            inverted_data <= ~skid_data;
         end
     end
+
+    assign e_data = ~inverted_data;
 
     assign e_valid = out_valid && ~port_block;
     // registered, because the status register that reads it stands at the west end of the block

@@ -18,10 +18,11 @@ module akepa_fifo #(
     logic [POINTER_BITS-1:0] write_pointer;
     logic [POINTER_BITS-1:0] read_pointer;
 
-    // entries load straight from push_data
+    // Entries load straight from push_data and are held inverted, because push_data mostly comes
+    // from a register, whose inverting output then needs no inverter.
     always_ff @(posedge clk) begin
         if (push) begin
-            entries[write_pointer] <= push_data;
+            entries[write_pointer] <= ~push_data;
         end
     end
 
@@ -42,6 +43,6 @@ module akepa_fifo #(
     end
 
     assign head_valid = (count != '0);
-    assign head_data = entries[read_pointer];
+    assign head_data = ~entries[read_pointer];
 
 endmodule

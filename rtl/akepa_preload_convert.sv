@@ -82,8 +82,13 @@ module akepa_preload_convert (
     end
 
     // sign, as an inversion and an increment
+    // Bits 39:33 of the result are all equal, so one register holds them.
+    logic [33:0] signed_value;
+
     always_ff @(posedge clk) begin
-        preload <= ({7'd0, aligned} ^ {40{aligned_negative}}) + {39'd0, aligned_negative};
+        signed_value <= ({1'b0, aligned} ^ {34{aligned_negative}}) + {33'd0, aligned_negative};
     end
+
+    assign preload = {{6{signed_value[33]}}, signed_value};
 
 endmodule

@@ -130,19 +130,24 @@ module akepa_preload_path (
     end
 
     // drain bus register
+    // The bus is held inverted, so that the flip-flops' inverting outputs drive tile 0 directly.
+    logic [161:0] inverted_drain_bus;
+
     always_ff @(posedge clk) begin
         if (reset) begin
-            drain_bus[161:160] <= 2'd0;
+            inverted_drain_bus[161:160] <= 2'b11;
         end else begin
-            drain_bus[161:160] <= tag[4];
+            inverted_drain_bus[161:160] <= ~tag[4];
         end
     end
 
     // only the arm flags are read outside a request, so other values pass unmasked
     always_ff @(posedge clk) begin
-        drain_bus[159:2] <= preloads[159:2];
-        drain_bus[1:0] <= (tag[4] == TAG_ARM) ? flags[4] : preloads[1:0];
+        inverted_drain_bus[159:2] <= ~preloads[159:2];
+        inverted_drain_bus[1:0] <= (tag[4] == TAG_ARM) ? ~flags[4] : ~preloads[1:0];
     end
+
+    assign drain_bus = ~inverted_drain_bus;
 
     assign busy = (reads_left != 4'd0) || group_ready;
 

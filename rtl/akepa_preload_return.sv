@@ -55,7 +55,9 @@ module akepa_preload_return (
     end
 
     // segment to quarters
-    logic [383:0] held;
+    // The three quarters that wait are held inverted, because the read data selection before them
+    // ends in an inverting gate.
+    logic [383:0] inverted_held;
     logic [1:0]   groups_left;
     logic [1:0]   held_group;
 
@@ -63,7 +65,7 @@ module akepa_preload_return (
 
     always_ff @(posedge clk) begin
         if (preload_data_valid) begin
-            held <= preload_data[511:128];
+            inverted_held <= ~preload_data[511:128];
         end
     end
 
@@ -85,7 +87,7 @@ module akepa_preload_return (
         if (preload_data_valid) begin
             group_data <= preload_data[127:0];
         end else if (groups_left != 2'd0) begin
-            group_data <= held[128*held_group +: 128];
+            group_data <= ~inverted_held[128*held_group +: 128];
         end
     end
 

@@ -15,7 +15,8 @@ module akepa_sequencer (
     output logic          staging_read_pair,
     output logic [7:0]    staging_row_address,
     output logic [7:0]    staging_column_address,
-    input  logic [1023:0] staging_read_data,
+    output logic          staging_read_half,
+    input  logic [767:0]  staging_read_data,
     // operand bus to tile 0
     output logic [395:0]  operand_bus,
     // block exponent query, held until answered
@@ -404,12 +405,12 @@ module akepa_sequencer (
     assign staging_read_pair = running_staging;
     assign staging_row_address = {running_position, running_pass[4:3]};
     assign staging_column_address = {running_position, running_pass[1:0]};
+    assign staging_read_half = running_pass[2];
 
     // operand control, delayed to meet the registered read data
     logic [3:0] control_valid;
     logic [3:0] control_first;
     logic [3:0] control_last;
-    logic [3:0] control_half;
     logic [3:0] control_pair;
     logic [8:0] control_exponent [4];
 
@@ -424,7 +425,6 @@ module akepa_sequencer (
     always_ff @(posedge clk) begin
         control_first <= {control_first[2:0], running_position == 6'd0};
         control_last <= {control_last[2:0], running_last};
-        control_half <= {control_half[2:0], running_pass[2]};
         control_pair <= {control_pair[2:0], running_staging};
         control_exponent[0] <= running_exponent;
         for (int s = 1; s < 4; s++) begin
@@ -433,31 +433,34 @@ module akepa_sequencer (
     end
 
     // operand bus register
-    logic [255:0] row_word;
     logic [255:0] column_word;
     logic [127:0] row_slots;
 
-    assign row_word = control_pair[3] ? staging_read_data[767:512] : staging_read_data[255:0];
-    assign column_word = control_pair[3] ? staging_read_data[1023:768] : staging_read_data[511:256];
-    assign row_slots = control_half[3] ? row_word[255:128] : row_word[127:0];
+    assign row_slots = control_pair[3] ? staging_read_data[511:384] : staging_read_data[127:0];
+    assign column_word = control_pair[3] ? staging_read_data[767:512] : staging_read_data[383:128];
+
+    // The bus is held inverted, so that the flip-flops' inverting outputs drive tile 0 directly.
+    logic [395:0] inverted_operand_bus;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            operand_bus[386:384] <= 3'd0;
+            inverted_operand_bus[386:384] <= 3'b111;
         end else begin
-            operand_bus[384] <= control_valid[3];
-            operand_bus[385] <= control_valid[3] && control_first[3];
-            operand_bus[386] <= control_valid[3] && control_last[3];
+            inverted_operand_bus[384] <= ~control_valid[3];
+            inverted_operand_bus[385] <= ~(control_valid[3] && control_first[3]);
+            inverted_operand_bus[386] <= ~(control_valid[3] && control_last[3]);
         end
     end
 
     always_ff @(posedge clk) begin
         if (control_valid[3]) begin
-            operand_bus[127:0] <= row_slots;
-            operand_bus[383:128] <= column_word;
-            operand_bus[395:387] <= control_exponent[3];
+            inverted_operand_bus[127:0] <= ~row_slots;
+            inverted_operand_bus[383:128] <= ~column_word;
+            inverted_operand_bus[395:387] <= ~control_exponent[3];
         end
     end
+
+    assign operand_bus = ~inverted_operand_bus;
 
     assign busy = next_job || job_valid || loaded_valid || running_valid || undrained_valid
                || window_active || (|staging_full);

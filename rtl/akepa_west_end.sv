@@ -62,7 +62,8 @@ module akepa_west_end (
     logic         read_pair;
     logic [7:0]   row_address;
     logic [7:0]   column_address;
-    logic [1023:0] read_data;
+    logic         read_half;
+    logic [767:0] read_data;
     logic         fetch_start;
     logic [1:0]   fetch_buffer;
     logic [4:0]   fetch_block;
@@ -126,6 +127,7 @@ module akepa_west_end (
         .staging_read_pair      (read_pair),
         .staging_row_address    (row_address),
         .staging_column_address (column_address),
+        .staging_read_half      (read_half),
         .staging_read_data      (read_data),
         .operand_bus            (operand_bus),
         .exponent_query_buffer  (exponent_query_buffer),
@@ -178,6 +180,9 @@ module akepa_west_end (
     logic [7:0] request_address [4];
     logic [3:0] read_pending;
     logic [3:0] read_capture;
+    logic [3:0] request_half;
+    logic [3:0] pending_half;
+    logic [3:0] capture_half;
 
     // Each sram input is registered twice, beside the sequencer and beside the sram, because
     // one cycle does not cover the decode and the wire to the north and south rows.
@@ -217,21 +222,45 @@ module akepa_west_end (
             end
         end
 
-        // read data is registered before any logic
+        // row half of the read, in step with the read enables
         always_ff @(posedge clk) begin
-            if (read_capture[x]) begin
-                read_data[256*x +: 256] <= staging_read_data[256*x +: 256];
+            if (read_select[x]) begin
+                request_half[x] <= read_half;
+            end
+            pending_half[x] <= request_half[x];
+            capture_half[x] <= pending_half[x];
+        end
+
+        // A row read keeps only the half of the word that the pass uses, selected as it is
+        // registered. A column read keeps the whole word.
+        if (x % 2 == 0) begin : row
+            always_ff @(posedge clk) begin
+                if (read_capture[x]) begin
+                    read_data[384*(x/2) +: 128] <= capture_half[x] ? staging_read_data[256*x + 128 +: 128]
+                                                                   : staging_read_data[256*x +: 128];
+                end
+            end
+        end else begin : column
+            always_ff @(posedge clk) begin
+                if (read_capture[x]) begin
+                    read_data[384*(x/2) + 128 +: 256] <= staging_read_data[256*x +: 256];
+                end
             end
         end
     end
 
     // The write data is registered once, in step with the first address register. It still
     // holds at the sram two cycles later, because words are written at most every second cycle.
+    // It is held inverted, so that the flip-flops' inverting outputs drive the sram directly.
+    logic [255:0] inverted_write_data;
+
     always_ff @(posedge clk) begin
         if (write_valid) begin
-            staging_write_data <= write_data;
+            inverted_write_data <= ~write_data;
         end
     end
+
+    assign staging_write_data = ~inverted_write_data;
 
     assign busy = stream_busy || sequencer_busy || preload_busy;
 

@@ -166,18 +166,22 @@ module akepa_west_stream (
                     && (is_checkpoint ? checkpoint_admit : !staging_full[phase_parity]);
 
     // job take at a head boundary
-    logic [1023:0] active_table;
+    // The own copy of the table is held inverted, so that it loads from the inverting outputs of
+    // the pending table without an inverter on each of its 1,024 bits.
+    logic [1023:0] inverted_table;
 
     assign take = !in_head && start_queued && !job_valid && !port_block;
 
     always_ff @(posedge clk) begin
         if (take) begin
-            active_table <= pending_table;
+            inverted_table <= ~pending_table;
             job_pairs <= pending_pairs;
-            job_decay <= pending_table[1023:1008];
             east_job_pairs <= pending_pairs;
         end
     end
+
+    // g64 is entry 63 of the own copy
+    assign job_decay = ~inverted_table[1023:1008];
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -251,7 +255,7 @@ module akepa_west_stream (
     logic [127:0] clamped_checkpoint;
 
     always_ff @(posedge clk) begin
-        next_weight <= (is_key && (beat[8:3] == 6'd62)) ? 16'h3F80 : active_table[16*next_index +: 16];
+        next_weight <= (is_key && (beat[8:3] == 6'd62)) ? 16'h3F80 : ~inverted_table[16*next_index +: 16];
     end
 
     always_ff @(posedge clk) begin
@@ -271,7 +275,7 @@ module akepa_west_stream (
             weight <= pending_table[16*62 +: 16];
         end else if (input_pop) begin
             if (item_done) begin
-                weight <= (item == ITEM_GRADIENT_EVEN) ? active_table[16*62 +: 16] : active_table[15:0];
+                weight <= (item == ITEM_GRADIENT_EVEN) ? ~inverted_table[16*62 +: 16] : ~inverted_table[15:0];
             end else if (beat[2:0] == 3'd7) begin
                 weight <= next_weight;
             end

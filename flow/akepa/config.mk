@@ -14,6 +14,7 @@ export SDC_FILE = flow/akepa.flow.sdc
 export SYNTH_SCRIPT = flow/synth.tcl
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
+export SYNTH_KEEP_REGISTERS = 1
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 892.8
 export CORNER = WC
