@@ -22,7 +22,9 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # tiles, fed from M8 onto their own M7 straps
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells akepa_tile -halo {2.7 2.7 2.7 2.7}
+# The halo above and below a tile must not exceed MACRO_ROWS_HALO_Y. At 2.7 um it cut the M5
+# straps short of the rows nearest the tiles, whose rails then reached no strap along the tile row.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells akepa_tile -halo {2.7 2 2.7 2}
 add_pdn_connect -grid tiles -layers {M7 M8}
 
 # srams, whose M4 supply pins the M5 straps cross
