@@ -81,10 +81,15 @@ export HOLD_SLACK_MARGIN = 5
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # global route
-# The repair after global routing spent 8 minutes on slew and 24 on timing, and was stopped with
-# setup at -113.4 ps and hold repair 250 iterations into 1,286 endpoints (run P8), so the top is
-# routed from the tree's own repair.
+# The stock repair here spent 8 minutes on slew and 24 on timing, and was stopped with hold repair
+# 250 iterations into 1,286 endpoints (run P8), since it may not use the hold buffers. The own
+# repair after global routing takes its place.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Without resistance awareness the router took long nets around the east SRAMs on M2 and M3
+# (P10: 110.6 fF and 820 ps of wire into group_data[119], -1279.1 ps); with it, over them.
+export ENABLE_RESISTANCE_AWARE = 1
+export PRE_GLOBAL_ROUTE_TCL = flow/akepa/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/akepa/grt_repair.tcl
 
 # timing ECO on the routed database, with 5 ps kept against sign-off's own extraction
 export ECO_SETUP_MARGIN = 5
