@@ -140,3 +140,20 @@ Larger reserves on the thin layers made the detours longer (the same net's guide
 172 cells). With resistance awareness the net into ``group_data[119]`` came down to 18.5 fF and
 its path met with 41.6 ps to spare, so the top routes with it from P11 on
 (``ENABLE_RESISTANCE_AWARE``, also on the repair's incremental route).
+
+P11 was global-routed that way three times, and each time the repair stopped in repair_design
+with the same error, once with the tree's non-default rules taken off and once with resistance
+awareness switched off for the repair's own incremental route::
+
+  [ERROR GRT-0183] Net net28965: heap underflow during 3D maze routing.
+
+The net is one that repair_design had just made. The repair after global routing now takes setup
+and hold first and repair_design last, and a step that stops with such an error is reported and
+leaves the database as it stands.
+
+Deck run on P8
+--------------
+
+The kit's deck ran on P8's merged GDS in a sign-off run of its own (``--only drc``, 3,392 s, 510
+of the die's 2,548 windows): no marker outside the 17 rules that stock blocks break too (247,567
+markers there, not judged), and the GDS holds every wire, via, pin and cell of the database.

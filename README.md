@@ -11,14 +11,21 @@ ten 256x256 SRAMs. It is built on ASAP7 at 1.12 GHz with OpenROAD-flow-scripts.
 ![akepa routed (run P8): tiles orange, SRAMs grey, cell density blue](runs/akepa-p8-route.png)
 
 **The block is not signed off.** The tile (`akepa_tile`) is routed to GDS and gives SIGNOFF PASS
-(run T8, after its timing ECO). The top (`akepa`) is routed to GDS in run P8, with no routing
-violation left, and its first whole sign-off run has been made. It misses setup (-331.2 ps at
-SS) and hold (-106.3 ps at FF) in the east end, the clock slew and port skew of the same region,
-the slew limits, the size bar and static IR drop. The cause read from the paths is a branch of
-the register tree that reaches the east column around the crowded east logic and arrives late
-there (`runs/top-clock-tree.rst`). Every miss stands in `signoff/pending` with its figure. The
-top's layout figures come from the flow as committed in 74441dd, before the timing ECO stage was
-mended; the checks of the routed top from this commit.
+(run T8, after its timing ECO). The top (`akepa`) was last routed to GDS and run through the whole
+sign-off in run P8: it misses setup (-331.2 ps at SS) and hold (-106.3 ps at FF) in the east end,
+the clock slew and port skew of the same region, the slew limits, size, rtl and static IR drop;
+the kit's deck passes on its GDS.
+Since then the RTL is smaller (47,588 cells by sign-off's count, against 48,000), synthesis keeps
+the register names that sign-off's rtl check pairs by (the check passes on P11's floorplanned
+netlist), the grid reaches the cell rails beside the tile row, and global routing is
+resistance-aware, which took P10's tree from -1,279.1 ps to -130.0 ps with global-route
+parasitics (`runs/top-names-size-grid-grt.rst`). None of this is routed yet: run P11 is at global
+routing. Every open miss stands in `signoff/pending` with its figure.
+
+**RTL freeze.** The RTL is frozen as of commit 0358cf2. Later RTL changes need a reason from a
+report, a review or a failing test. The freeze floorplan is the die of 976 x 256 um (249,856 um2)
+with the tile of 100.656 x 64.8 um (6,522.5 um2).
+
 The figures below are from the runs named in `runs/runs.rst` and from sign-off's own runs.
 
 Targets and results
@@ -31,7 +38,7 @@ Targets and results
 | accumulator loop slack, all 8 instances | at least 0 | +80.5 ps in every instance (flat timing, SS) | P8 | met |
 | throughput | at most 3,600 cycles per chunk | 3,452 | bench `workload` | met |
 | tile cells | 26,000 planned (limit 78,000 at synthesis) | 26,642 at synthesis | T8 | met |
-| top cells | 16,000 planned (limit 48,000 at synthesis) | 57,429 at synthesis, 54,161 by sign-off's count | P8 | open |
+| top cells | 16,000 planned (limit 48,000 at synthesis) | 50,595 at synthesis, 47,588 by sign-off's count | P11 (synthesis) | met at synthesis, not yet routed |
 | SLVT share | at most 32% at each level | tile 12.9% (routed), top 5.8% (placed) | T8, P8 | met |
 | tile utilization | 58% at the start | 58.0% (synthesis), 73% of the core after routing | T8 | met at the start |
 | top utilization | 52% | 36.5% | P8 | open (SRAM orientation, see the specification) |
@@ -40,7 +47,7 @@ Targets and results
 | same operand latency in every tile | identical | 2 cycles in all 8 tile netlists (synthesis, placement and the routed tile) | `make operand-latency-final` | met |
 | scan chains | every chain shifts | tile 4 chains, top 41 chains (51,825 scan flops), both routed | P8, `scripts/scan_shift.py` | met |
 | testbench | passes on RTL, coverage 90%, mutants | 12 of 12 runs, 100% lines and branches, mutants pass at both levels | sign-off | met |
-| IR drop | 1.0% tile, 2.0% top, SRAMs at 3 mW (estimate) | tile 0.78%, top 332.5% at clock buffers in the bands | T8, P8 | tile met, top open |
+| IR drop | 1.0% tile, 2.0% top, SRAMs at 3 mW (estimate) | tile 0.78%; top 332.5% (P8), 2.07% with the grid of P11 rebuilt into P8 (estimate) | T8, P8 | tile met, top open |
 
 What is in the repository
 -------------------------
