@@ -7,8 +7,10 @@ estimate_parasitics -global_routing
 # port budgets count from the built tree, as at the tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
-repair_design_helper
 
+# No repair_design here: after a resistance-aware route, the incremental route of a net that it
+# had just buffered stopped with GRT-0183 (heap underflow during 3D maze routing) three times, and
+# once caught, left the router unable to finish (GRT-0171), all in P11.
 repair_timing_helper -setup
 
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
@@ -17,14 +19,9 @@ if {[info exists ::env(HOLD_DELAY_CELLS)]} {
 repair_timing_helper -hold
 
 # new and resized cells legalised, their nets routed again
-set resistance_aware {}
-if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
-  set resistance_aware -resistance_aware
-}
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental {*}$resistance_aware \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
