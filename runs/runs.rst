@@ -43,13 +43,16 @@ P10   akepa      global route, failed    n/m        n/m          n/m    200     
 P10   akepa      global route, stopped   -428.7 (4) -321,425 (4) -124.4 0        n/m   n/m      n/m          ``top-names-size-grid-grt.rst``
 P11   akepa      detailed placement      -56.1      -237.9       n/m    n/m      n/m   54,661   89,939 um2   ``top-names-size-grid-grt.rst``
 P11   akepa      clock tree              -70.8 (1)  -248.6 (1)   -71.8  n/m      n/m   n/m      n/m          ``top-names-size-grid-grt.rst``
+P11   akepa      global route, 4 stopped n/m        n/m          n/m    0        n/m   n/m      n/m          ``top-names-size-grid-grt.rst``
+P11   akepa      global route            -28.9 (4)  -107.0 (4)   -15.5  0        n/m   n/m      n/m          ``top-names-size-grid-grt.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a
 5 ps hold margin. (3) Before the tree, after the repair that followed P7's cell moves.
 (4) With global-route parasitics; P8b and the first P8 route after the flow's setup repair (hold
 at the start of its repair), the second P8 route with none, which is the one detailed-routed; P10
-after the own repair's setup pass (hold during its hold pass, when it was stopped). P9w is a study of a 1,080 um wide die, outside the committed floorplan. (2) Sign-off's own extraction, SS for setup and FF for hold; DRC is the
+after the own repair's setup pass (hold during its hold pass, when it was stopped); P11 after
+the own repair and its incremental route, whose four earlier attempts stopped in the repair. P9w is a study of a 1,080 um wide die, outside the committed floorplan. (2) Sign-off's own extraction, SS for setup and FF for hold; DRC is the
 router's count, and sign-off's deck judged none of its markers (``tile-clock-tree-and-route.rst``).
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by

@@ -141,15 +141,30 @@ Larger reserves on the thin layers made the detours longer (the same net's guide
 its path met with 41.6 ps to spare, so the top routes with it from P11 on
 (``ENABLE_RESISTANCE_AWARE``, also on the repair's incremental route).
 
-P11 was global-routed that way three times, and each time the repair stopped in repair_design
-with the same error, once with the tree's non-default rules taken off and once with resistance
+P11 was global-routed that way four times. Three times the repair stopped in repair_design with
+the same error, once with the tree's non-default rules taken off and once with resistance
 awareness switched off for the repair's own incremental route::
 
   [ERROR GRT-0183] Net net28965: heap underflow during 3D maze routing.
 
-The net is one that repair_design had just made. The repair after global routing now takes setup
-and hold first and repair_design last, and a step that stops with such an error is reported and
-leaves the database as it stands.
+The net is one that repair_design had just made. The fourth time setup and hold came first:
+
+=============== =================== ================ ==========
+repair step     at its start        at its end       time
+=============== =================== ================ ==========
+setup           -115.4 ps (620)     +0.014 ps (0)    176 s
+hold            -52.6 ps (449)      -15.5 ps         331 s
+=============== =================== ================ ==========
+
+repair_design then stopped with the same error on another net, and once that was caught, the
+incremental route that follows could not finish (``GRT-0171 Invalid index for position``). The
+repair after global routing therefore runs setup and hold only. P11's fifth global route did so
+and finished with no overflow, setup at -28.9 ps (TNS -107.0 ps) and hold at -15.5 ps with
+global-route parasitics, after 213 buffers and 191 resizes for setup and 31 hold buffers. The
+hold that is left, at ``west_end.stream.next_weight[5]``, is a path whose setup leaves no room
+for a delay, which is the tree's skew again. Its detailed route was started on that database and
+had not finished when this record was written; the long wires that repair_design would have
+buffered are not repaired at this stage.
 
 Deck run on P8
 --------------
