@@ -520,8 +520,8 @@ IR drop share              1.0% tile,        3% per rail shared between the leve
 ========================== ================= =====================================================
 
 Synthesis restates the planned cell counts. A tile comes to 26,642 cells against the 26,000
-planned. The top comes to 47,228 cells by sign-off's count (buffers and ties aside) against the
-16,000 planned, within the size limit of 48,000 synthesized cells. About 16,500 of them are
-flip-flops of the 512-bit buffer ports (SRAM write and read registers, row segment queues), the
-long-haul pipelines, the west stream's own copy of the decay table and the checkpoint row segment
-register, which the first estimate did not count.
+planned. The top comes to 47,588 cells by sign-off's count (buffers and ties aside, run P11)
+against the 16,000 planned, within the size limit of 48,000 synthesized cells. About 16,500 of
+them are flip-flops of the 512-bit buffer ports (SRAM write and read registers, row segment
+queues), the long-haul pipelines, the west stream's own copy of the decay table and the checkpoint
+row segment register, which the first estimate did not count.
