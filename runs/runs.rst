@@ -45,6 +45,7 @@ P11   akepa      detailed placement      -56.1      -237.9       n/m    n/m     
 P11   akepa      clock tree              -70.8 (1)  -248.6 (1)   -71.8  n/m      n/m   n/m      n/m          ``top-names-size-grid-grt.rst``
 P11   akepa      global route, 4 stopped n/m        n/m          n/m    0        n/m   n/m      n/m          ``top-names-size-grid-grt.rst``
 P11   akepa      global route            -28.9 (4)  -107.0 (4)   -15.5  0        n/m   n/m      n/m          ``top-names-size-grid-grt.rst``
+P11   akepa      detailed route          n/m        n/m          n/m    0        0     n/m      n/m          ``top-names-size-grid-grt.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a

@@ -162,9 +162,12 @@ repair after global routing therefore runs setup and hold only. P11's fifth glob
 and finished with no overflow, setup at -28.9 ps (TNS -107.0 ps) and hold at -15.5 ps with
 global-route parasitics, after 213 buffers and 191 resizes for setup and 31 hold buffers. The
 hold that is left, at ``west_end.stream.next_weight[5]``, is a path whose setup leaves no room
-for a delay, which is the tree's skew again. Its detailed route was started on that database and
-had not finished when this record was written; the long wires that repair_design would have
-buffered are not repaired at this stage.
+for a delay, which is the tree's skew again. Its detailed route ended with no violation after 2 h 0 min
+(28,865 after the first round, 3,728, 2,154, 81, 11, then 0; 25.3 GB on 8 threads). The timing
+ECO stage that follows stopped with a segmentation fault in OpenSTA's ``get_property`` on a path
+(``flow/eco_timing.tcl``), so P11 has no ECO swaps; the finish, GDS and sign-off that follow had
+not run when this was written. The long wires that repair_design would have buffered are not
+repaired at this stage.
 
 Deck run on P8
 --------------

@@ -20,8 +20,8 @@ the register names that sign-off's rtl check pairs by (the check passes on P11's
 netlist), the grid reaches the cell rails beside the tile row, and global routing is
 resistance-aware, which took P10's tree from -1,279.1 ps to -130.0 ps with global-route
 parasitics (`runs/top-names-size-grid-grt.rst`). Run P11, with all of it, is global-routed (setup -28.9 ps,
-hold -15.5 ps with global-route parasitics, no overflow) and was in detailed routing when this
-was written. Every open miss stands in `signoff/pending` with its figure.
+hold -15.5 ps with global-route parasitics, no overflow) and detailed-routed with no violation;
+its timing ECO stopped with a crash in the timer, and it has no GDS or sign-off run yet. Every open miss stands in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen as of commit 0358cf2. Later RTL changes need a reason from a
 report, a review or a failing test. The freeze floorplan is the die of 976 x 256 um (249,856 um2)
