@@ -102,8 +102,27 @@ export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = flow/akepa/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/akepa/grt_repair.tcl
 
-# timing ECO on the routed database, with 5 ps kept against sign-off's own extraction
+# Routed repair (flow/akepa/eco_repair.tcl, flow/eco_droute.tcl) and the timing ECO on the routed
+# database, with 5 ps kept against sign-off's own extraction for setup.
 export ECO_SETUP_MARGIN = 5
+# Hold: the flow's extraction read P15's worst hold as sign-off did (-38.8 ps at SS); 5 ps
+# covers the hold cells' own wires, which the repair reads as none.
+export ECO_HOLD_MARGIN = 5
+# Clock pins are judged at the typical corner against 60 ps; the repair reads the slow corner,
+# whose clock-pin slews ran 6 to 10% above the typical corner's in P15's sign-off.
+export ECO_CLOCK_SLEW = 58
+export ECO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+# Flat timing read tile7 to the east end 25.5 ps worse at hold than the top did with the
+# tiles' views (P15); top registers fed from a tile are held to this margin.
+export ECO_TILE_HOLD_MARGIN = 30
+# nets across the tile row whose loads see more slew than this at the slow corner get a buffer
+# at the far mouth of their channel (the limit is 320 ps)
+export ECO_CROSSING_SLEW = 250
+export ECO_CROSSING_BUFFER = BUFx6f_ASAP7_75t_L
+# a clock gate whose registers miss setup while their outputs have slack is clocked later by up
+# to this many buffers
+export ECO_SKEW_BUFFER = BUFx4_ASAP7_75t_L
+export ECO_SKEW_BUFFERS = 6
 # each of its setup and hold passes stops after this many minutes
 export ECO_MINUTES = 10
 

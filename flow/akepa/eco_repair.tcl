@@ -1,0 +1,440 @@
+# Routed repair, first of two stages (the second is flow/eco_droute.tcl). Against the extracted
+# wires of the routed top it mends what the route left: clock pins over the clock slew limit,
+# hold from the tiles into the top with the margin that the tiles' views lack against flat timing,
+# slew and capacitance, setup and hold. New and resized cells are legalised with every other cell
+# locked, and the nets that they touch are routed again globally. Every other net keeps its guides,
+# and the detailed route of the second stage routes every signal net from the guides again (see
+# below why). Writes 5_6_eco.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The flow's own extraction. Cells and nets that the repair adds have no extracted wires: the
+# timer reads them without wire, which the margins below allow for.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_6_eco.spef
+write_spef $spef
+read_spef $spef
+file delete $spef
+
+# insert_buffer names the cell and the net it makes (without names it stopped with a segmentation
+# fault in this OpenROAD)
+set ::eco_count 0
+proc eco_buffer {kind net cell x y {loads {}}} {
+  incr ::eco_count
+  set arguments [list -net $net -buffer_cell $cell -location [list $x $y] \
+    -buffer_name eco_${kind}_$::eco_count -net_name eco_${kind}_net_$::eco_count]
+  if {[llength $loads] > 0} { lappend arguments -load_pins $loads }
+  set driver_before [[sta::sta_to_db_net $net] getFirstOutput]
+  insert_buffer {*}$arguments
+  # the new buffer drives the first load, or is the only load left on the net
+  if {[llength $loads] > 0} {
+    set driver [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput]
+    set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  } else {
+    set inst NULL
+    foreach iterm [[$driver_before getNet] getITerms] {
+      if {![$iterm isOutputSignal]} { set inst [$iterm getInst] }
+    }
+  }
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne [get_property [lindex [get_lib_cells */$cell] 0] name]} {
+    utl::error FLW 993 "eco repair: the buffer for $kind $::eco_count was not found"
+  }
+  return $inst
+}
+# sta::worst_slack and path properties are in the SDC's unit (ps); per-scene slack is in seconds
+proc scene_hold {scene} { format %.1f [expr {[sta::worst_slack_scene [sta::find_scene $scene] min] * 1e12}] }
+proc worst_hold {} {
+  utl::info FLW 983 [format "eco repair: setup %.1f ps, hold %.1f ps (slow %s, fast %s)" \
+    [sta::worst_slack -max] [sta::worst_slack -min] [scene_hold slow] [scene_hold fast]]
+}
+worst_hold
+
+# what was routed: each instance's master and place
+set routed [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+# each net's guides, to find the nets that the incremental global route changes
+proc guide_key {net} {
+  set key {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend key [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  return $key
+}
+proc pin_key {net} {
+  set key {}
+  foreach iterm [$net getITerms] {
+    lappend key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $key]
+}
+set guides_before [dict create]
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  dict set guides_before [$net getName] [guide_key $net]
+  dict set pins_before [$net getName] [pin_key $net]
+}
+
+remove_fillers
+# the global route's own layer adjustments, without its long-wire split
+source [file join [file dirname [info script]] grt_adjust.tcl]
+global_route -start_incremental
+
+# 1. Clock pins over the limit. The tree's buffers were sized on estimates; a few sinks sit at the
+# far end of a long branch. The driver is sized up first; a sink still over the limit gets a
+# buffer of its own beside it. The limit is taken at the slow corner, whose clock slews run about
+# a tenth above the typical corner's that sign-off judges (run P15).
+set clock_slew_limit $::env(ECO_CLOCK_SLEW)
+proc clock_pin_slew {pin} {
+  return [get_property $pin slew_max]
+}
+proc clock_pins_over {limit} {
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    if {[clock_pin_slew $pin] > $limit} { lappend over $pin }
+  }
+  return $over
+}
+set sized 0
+set buffered 0
+set over [clock_pins_over $clock_slew_limit]
+utl::info FLW 984 "eco repair: [llength $over] clock pins over $clock_slew_limit ps at the slow corner"
+set nets {}
+foreach pin $over {
+  set net [get_nets -of_objects $pin]
+  if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
+}
+foreach net $nets {
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  set inst [get_cells -of_objects $driver]
+  set cell [get_property [get_lib_cells -of_objects $inst] name]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  # sizes up within the driver's family: BUFx*f and ICGx* of the same flavor
+  if {[regexp {^(BUF|ICG)x([0-9p]+)([a-zA-Z]*)_ASAP7_75t_(.*)$} $cell -> family size suffix flavor]} {
+    set best $cell
+    set best_worst [tcl::mathfunc::max {*}[lmap pin $loads { clock_pin_slew $pin }]]
+    foreach candidate [get_lib_cells -quiet */${family}x*_ASAP7_75t_$flavor] {
+      set name [get_property $candidate name]
+      if {$family eq "BUF" && ![string match *f_* $name]} continue
+      if {[string match *DC_* $name]} continue
+      replace_cell $inst $candidate
+      set worst [tcl::mathfunc::max {*}[lmap pin $loads { clock_pin_slew $pin }]]
+      if {$worst < $best_worst - 0.1} {
+        set best $name
+        set best_worst $worst
+      }
+    }
+    replace_cell $inst [lindex [get_lib_cells */$best] 0]
+    if {$best ne $cell} { incr sized }
+  }
+  # a sink still over gets a buffer beside it
+  foreach pin $loads {
+    if {[clock_pin_slew $pin] <= $clock_slew_limit} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    eco_buffer clock $net $::env(ECO_CLOCK_BUFFER) [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [list $pin]
+    incr buffered
+  }
+}
+utl::info FLW 984 [format "eco repair: %d clock drivers sized up, %d clock pins given a buffer; %d pins over after" \
+  $sized $buffered [llength [clock_pins_over $clock_slew_limit]]]
+
+# 2. Nets across the tile row. The tiles block every routing layer, so a net between the north
+# and south bands crosses in a channel between two tiles, on M3 for the most part, and runs along
+# the bands to reach it: P15's 201 slew misses at the slow corner were 197 such nets, 240 to 270 um
+# long for a 70 um crossing. A net whose loads see more than ECO_CROSSING_SLEW gets a buffer at the
+# far mouth of its channel, found from its global-route guides, which drives the loads beyond it.
+set tiles [get_cells -filter "ref_name == akepa_tile"]
+set band_low 1e30
+set band_high -1e30
+foreach tile $tiles {
+  set box [[sta::sta_to_db_inst $tile] getBBox]
+  set band_low [expr {min($band_low, [$box yMin])}]
+  set band_high [expr {max($band_high, [$box yMax])}]
+}
+set crossing_limit $::env(ECO_CROSSING_SLEW)
+set mouth_gap [expr {round(2.5 * $dbu)}]
+set crossings 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL}} continue
+  # the channel: a guide that spans the tile row
+  set channel ""
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {[$box yMin] <= $band_low && [$box yMax] >= $band_high} {
+      set channel [expr {([$box xMin] + [$box xMax]) / 2}]
+      break
+    }
+  }
+  if {$channel eq ""} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] ok dx dy
+  set north [expr {$dy >= $band_high}]
+  set far {}
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {($north && $y <= $band_low) || (!$north && $y >= $band_high)} {
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin eq ""} continue
+      lappend far $pin
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {[llength $far] == 0 || $worst <= $crossing_limit} continue
+  set y [expr {$north ? $band_low - $mouth_gap : $band_high + $mouth_gap}]
+  eco_buffer crossing [get_nets [$net getName]] $::env(ECO_CROSSING_BUFFER) \
+    [expr {double($channel) / $dbu}] [expr {double($y) / $dbu}] $far
+  incr crossings
+}
+utl::info FLW 989 "eco repair: $crossings nets across the tile row given a buffer at the far mouth of their channel"
+
+# 3. Hold from the tiles into the top. The top reads the tiles' views, which gave tile7 to the east
+# end 25.5 ps more hold slack at the fast corner than flat timing across both netlists did (run
+# P15: +15.0 ps against -10.5 ps at drain_east[55]). Top registers fed from a tile output are held
+# to ECO_TILE_HOLD_MARGIN by hold buffers in front of their inputs, where setup allows.
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+set tile_margin $::env(ECO_TILE_HOLD_MARGIN)
+set setup_floor $::env(ECO_SETUP_MARGIN)
+set tile_outputs [get_pins -of_objects [get_cells -filter "ref_name == akepa_tile"] -filter "direction == output"]
+proc end_slack {pin side} {
+  set paths [find_timing_paths -path_delay $side -to $pin -group_path_count 1]
+  if {[llength $paths] == 0} { return 1e30 }
+  return [get_property [lindex $paths 0] slack]
+}
+set held 0
+set paths [find_timing_paths -through $tile_outputs -path_delay min -slack_max $tile_margin \
+  -group_path_count 100000 -endpoint_path_count 1]
+set ends {}
+foreach path $paths {
+  set end [get_property $path endpoint]
+  if {[get_property [get_cells -of_objects $end] ref_name] eq "akepa_tile"} continue
+  lappend ends $end
+}
+utl::info FLW 986 "eco repair: [llength $ends] top endpoints fed from a tile with hold under $tile_margin ps"
+# the kit's hold cells from the shortest delay to the longest
+set hold_cells {}
+foreach size {1 2 3 4} {
+  if {[llength [get_lib_cells -quiet */HB${size}xp67_ASAP7_75t_R]] > 0} {
+    lappend hold_cells HB${size}xp67_ASAP7_75t_R
+  }
+}
+if {[llength $hold_cells] == 0} {
+  utl::error FLW 988 "eco repair: no hold cell HB*xp67_ASAP7_75t_R in the libraries"
+}
+foreach end $ends {
+  for {set round 0} {$round < 3} {incr round} {
+    if {[end_slack $end min] >= $tile_margin} break
+    lassign [[sta::sta_to_db_pin $end] getAvgXY] ok x y
+    set buffer [get_cells [[eco_buffer hold [get_nets -of_objects $end] [lindex $hold_cells 0] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [list $end]] getName]]
+    # the longest hold cell that keeps setup, stopping at the first that reaches the margin
+    set kept [lindex $hold_cells 0]
+    foreach cell [lrange $hold_cells 1 end] {
+      if {[end_slack $end min] >= $tile_margin} break
+      replace_cell $buffer [lindex [get_lib_cells */$cell] 0]
+      if {[end_slack $end max] < $setup_floor} {
+        replace_cell $buffer [lindex [get_lib_cells */$kept] 0]
+        break
+      }
+      set kept $cell
+    }
+    incr held
+    if {[end_slack $end max] < $setup_floor} break
+  }
+}
+utl::info FLW 986 "eco repair: $held hold cells in front of top registers fed from a tile"
+
+# 4. Gated branches clocked too early for their inputs. A clock gate's registers that miss setup as
+# capture while their own outputs have slack are clocked later, by buffers after the gate, as far
+# as their outputs' setup and their inputs' hold allow. In P15 the checkpoint buffer's gated
+# registers at x = 865 um were clocked 160 ps before the free registers at x = 280 um that feed
+# them, which made 103 of the 139 setup misses.
+proc clock_sinks {net} {
+  # register and macro clock pins under a clock net, through the tree's buffers
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend sinks {*}[clock_sinks [$out getNet]]
+        }
+      }
+    } else {
+      lappend sinks $inst
+    }
+  }
+  return $sinks
+}
+proc branch_slacks {insts} {
+  # worst setup and hold at the registers' inputs, and worst setup through their outputs
+  set capture 1e30
+  set hold 1e30
+  set launch 1e30
+  foreach inst $insts {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin is_clock]} continue
+      set setup [get_property $pin slack_max]
+      set early [get_property $pin slack_min]
+      # an unconstrained pin reads INF
+      if {![string is double -strict $setup]} { set setup 1e30 }
+      if {![string is double -strict $early]} { set early 1e30 }
+      if {[get_property $pin direction] eq "input"} {
+        set capture [expr {min($capture, $setup)}]
+        set hold [expr {min($hold, $early)}]
+      } else {
+        set launch [expr {min($launch, $setup)}]
+      }
+    }
+  }
+  return [list $capture $hold $launch]
+}
+set skew_margin $::env(ECO_SETUP_MARGIN)
+set skew_hold $::env(ECO_HOLD_MARGIN)
+set skewed 0
+set skew_buffers 0
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+  set db_gate [sta::sta_to_db_inst $gate]
+  set gclk [$db_gate findITerm GCLK]
+  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
+  set sinks [clock_sinks [$gclk getNet]]
+  if {[llength $sinks] == 0} continue
+  lassign [branch_slacks $sinks] capture hold launch
+  if {$capture >= $skew_margin || $launch <= $skew_margin || $hold <= $skew_hold} continue
+  lassign [$gclk getAvgXY] ok x y
+  set added {}
+  for {set k 0} {$k < $::env(ECO_SKEW_BUFFERS)} {incr k} {
+    set buffer [eco_buffer skew [get_nets [[$gclk getNet] getName]] $::env(ECO_SKEW_BUFFER) \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    lassign [branch_slacks $sinks] new_capture new_hold new_launch
+    if {$new_launch < $skew_margin || $new_hold < $skew_hold || $new_capture <= $capture} {
+      # remove_buffers with no instance would strip every buffer of the design
+      set undo [get_cells [$buffer getName]]
+      if {[llength $undo] != 1} {
+        utl::error FLW 993 "eco repair: buffer [$buffer getName] not found to remove"
+      }
+      remove_buffers $undo
+      break
+    }
+    lappend added [$buffer getName]
+    set capture $new_capture
+    if {$capture >= $skew_margin} break
+  }
+  if {[llength $added] > 0} {
+    incr skewed
+    incr skew_buffers [llength $added]
+    utl::info FLW 992 [format "eco repair: gate %s clocked later by %d buffers: setup at its registers %.1f ps" \
+      [get_full_name $gate] [llength $added] $capture]
+  }
+}
+utl::info FLW 992 "eco repair: $skewed gated branches clocked later, $skew_buffers buffers"
+
+# 5. Slew, capacitance, setup and hold, with the flow's hold cells
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -max_iterations 600
+worst_hold
+
+# 6. Only new and resized cells may move: every other placed cell is locked while they are
+# legalised, so that no routed net is disturbed.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed $name]} {
+    lappend changed $inst
+    continue
+  }
+  if {[lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The nets that the repair touched: those of new cells, of cells placed anew or of another
+# footprint, and every net whose pins changed. A flavor swap in place keeps its pins.
+set dirty [dict create]
+set moved 0
+foreach inst $changed {
+  set name [$inst getName]
+  if {[dict exists $routed $name]} {
+    lassign [dict get $routed $name] master x y
+    set old [[ord::get_db] findMaster $master]
+    if {[list $x $y] eq [$inst getLocation] && [$old getWidth] == [[$inst getMaster] getWidth]} continue
+    incr moved
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty [$net getName] 1
+    }
+  }
+}
+set removed 0
+foreach name [dict keys $routed] {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pin_key $net]} {
+    dict set dirty $name 1
+  }
+}
+foreach name [dict keys $dirty] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -resistance_aware \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Only the touched nets were routed again globally; every other net keeps its guides.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $dirty $name] && [dict get $guides_before $name] ne [guide_key $net]} {
+    incr rerouted
+  }
+}
+# The detailed router does not take up a routed database where it left it: given the guides of the
+# touched nets only, and every other net's wires, it counted 290,269 violations a tenth of the way
+# into its first pass (P15e), as many as when every net kept both. So every signal net loses its
+# wires and the detailed route starts again from the guides, which are the first route's but for
+# the touched nets.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 987 [format "eco repair: %d new or resized cells (%d of them placed anew), %d removed; %d nets touched, %d others given new guides; the wires of %d further nets removed for the detailed route" \
+  [llength $changed] $moved $removed [dict size $dirty] $rerouted $destroyed]
+orfs_write_db $::env(RESULTS_DIR)/5_6_eco.odb

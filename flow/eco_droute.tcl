@@ -1,0 +1,28 @@
+# Routed repair, second stage: the detailed route from the guides that flow/akepa/eco_repair.tcl
+# left, the first route's but for the nets that the repair touched. Then the fill cells go back.
+# Reads 5_6_eco.odb and writes 5_route.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_6_eco.odb 5_route.sdc
+
+set block [ord::get_db_block]
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]] > 0} { incr guided }
+}
+utl::info FLW 990 "eco route: $guided nets with guides to route"
+
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_route_drc.rpt -verbose 1 {*}$arguments
+if {![design_is_routed]} {
+  utl::error FLW 991 "eco route: the design has unrouted nets"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
