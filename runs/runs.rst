@@ -57,6 +57,7 @@ P15   akepa      GDS, ECO, sign-off run  -43.8 (2)  -4,015 (2)   -21.3  0       
 P16   akepa      detailed placement      -48.3      -72.2        n/m    n/m      n/m   54,669   89,944 um2   ``top-p15-clock-gates.rst``
 P16   akepa      global route, stopped   n/m        n/m          n/m    0        n/m   n/m      n/m          ``top-p15-clock-gates.rst``
 P17   akepa      global route            -3.8 (4)   -6.7 (4)     -8.7   0        n/m   n/m      n/m          ``top-p15-clock-gates.rst``
+P15e  akepa      repair, GDS, sign-off   +5.3 (2)   0 (2)        -19.8  0        0     73,506   12,335 um2   ``top-p15e-routed-repair.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a

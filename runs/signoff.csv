@@ -1,18 +1,18 @@
 name,figure,value
 akepa,bench_cycles_per_chunk,3452
-akepa,cell_area_um2,12275.3
+akepa,cell_area_um2,12335
 akepa,core_area_um2,247160
 akepa,die_area_um2,249856
 akepa,excepted_endpoints,21105
 akepa,exceptions,21
-akepa,hold_slack_ns,-0.038808
+akepa,hold_slack_ns,-0.019798
 akepa,max_delays_ns,30.8928
 akepa,period_ns,0.8928
-akepa,power_mw,262.984
-akepa,setup_slack_ns,-0.043753
+akepa,power_mw,263.142
+akepa,setup_slack_ns,0.005333
 akepa,synth_cells,50577
 akepa,timed_endpoints,64882
-akepa,wire_length_um,1.1682e+06
+akepa,wire_length_um,1.16737e+06
 akepa_tile,bench_cycles_per_chunk,3452
 akepa_tile,cell_area_um2,4504.02
 akepa_tile,core_area_um2,6169.79

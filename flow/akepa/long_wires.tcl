@@ -7,7 +7,7 @@
 # that follows routes the new nets from scratch: no wire longer than LONG_WIRE_LENGTH um, and
 # slew and capacitance held to the limits less LONG_WIRE_MARGIN percent.
 if {![info exists ::env(LONG_WIRE_LENGTH)] || ![info exists ::env(LONG_WIRE_MARGIN)]} {
-  utl::error FLW 970 "long wires: LONG_WIRE_LENGTH and LONG_WIRE_MARGIN must be set"
+  utl::error FLW 974 "long wires: LONG_WIRE_LENGTH and LONG_WIRE_MARGIN must be set"
 }
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement

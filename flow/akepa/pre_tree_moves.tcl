@@ -40,7 +40,7 @@ if {[info exists ::env(CLOCK_GATE_MASTER)]} {
     $inst swapMaster $master
     incr sized
   }
-  utl::info FLW 966 "clock gates: $sized with more than $::env(CLOCK_GATE_MIN_LOADS) registers now $::env(CLOCK_GATE_MASTER)"
+  utl::info FLW 967 "clock gates: $sized with more than $::env(CLOCK_GATE_MIN_LOADS) registers now $::env(CLOCK_GATE_MASTER)"
 }
 
 detailed_placement
