@@ -58,6 +58,7 @@ P16   akepa      detailed placement      -48.3      -72.2        n/m    n/m     
 P16   akepa      global route, stopped   n/m        n/m          n/m    0        n/m   n/m      n/m          ``top-p15-clock-gates.rst``
 P17   akepa      global route            -3.8 (4)   -6.7 (4)     -8.7   0        n/m   n/m      n/m          ``top-p15-clock-gates.rst``
 P15e  akepa      repair, GDS, sign-off   +5.3 (2)   0 (2)        -19.8  0        0     73,506   12,335 um2   ``top-p15e-routed-repair.rst``
+P15f  akepa      repair, route stopped   +5.3 (6)   n/m          +5.0   0        n/m   n/m      n/m          ``top-p15e-routed-repair.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a
@@ -69,6 +70,9 @@ the own repair and its incremental route (P11's four earlier attempts stopped in
 (5) At the start of the repair after global routing, with global-route parasitics; P12's first
 try overflowed, its other two were stopped in the hold repair. P9w is a study of a 1,080 um wide die, outside the committed floorplan. (2) Sign-off's own extraction, SS for setup and FF for hold; DRC is the
 router's count, and sign-off's deck judged none of its markers (``tile-clock-tree-and-route.rst``).
+
+(6) The routed repair's own reading, with the flow's extraction and the cells that it added read
+without wire.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by
 ``signoff run --record``. P8's cell area is sign-off's figure for the top's own cells.

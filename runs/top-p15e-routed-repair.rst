@@ -134,9 +134,43 @@ next repair round estimates those nets from the global route (``estimate_parasit
 -global_routing`` ahead of the extracted parasitics, so that only the changed nets fall back to the
 estimate), and judges each clock net once, with every change to it in view.
 
-The full detailed route costs as much as the first one (2 h 2 min here, with loading and fill) and moves every net, so
-a margin of 5 ps does not carry across it: hold at FF read +5.0 ps in the repair and -19.8 ps at
-sign-off. A repair that leaves the other nets' wires in place needs the router to take up its
-own routing; on the tile it read the routed database back with 360 markers after its first pass
-(metal spacing on M1 and M2, 261 of 351 markers at the end involving clock nets, 241 the supply
-rails), against the top's 290,269 a tenth of the way in.
+The full detailed route costs as much as the first one (2 h 2 min here, with loading and fill)
+and moves every net, so a margin of 5 ps does not carry across it: hold at FF read +5.0 ps in the
+repair and -19.8 ps at sign-off.
+
+P15f: a repair that routes only the changed nets
+-------------------------------------------------
+
+P15f took P15e's routed database through the repair again, with the extraction written by a
+session of its own and read as SPEF, every untouched net keeping its wires and losing its guides,
+and ``flow/eco_droute.tcl`` routing the 1,032 changed nets (11,048 guides). The repair read setup
++5.3 ps and hold -23.8 ps at the start (the flow's extraction of P15e, as its threshold-swap stage
+had read), found 13 clock pins over 58 ps, gave 45 top registers fed from a tile a hold cell
+(margin 35 ps), 14 nets across the tile row a buffer, and ended at setup +5.3 ps and hold +5.0 ps.
+The detailed router again counted 290,616 violations a tenth of the way into its first pass, and
+was stopped. Estimates from the global route under the extraction, tried first so that changed
+nets would not be read without wire, stopped the first change with EST-0104 (inconsistent
+parasitics state).
+
+Runs of the router alone on the top, each stopped a fifth of the way into its first pass:
+
+=============================================================== ============ ============
+database (guides cleared on every net but one, whose wire is     10%          20%
+removed)
+=============================================================== ============ ============
+P15e's routed database                                          31           317
+the same after ``global_route -start_incremental`` and
+``-end_incremental``, written and read back                     31           317
+the same without the global route, written and read back        31           317
+P15f's repaired database (1,003 changed nets without wires)     31           n/m
+P15f's repaired database, the 1,032 changed nets guided         290,616      594,397
+=============================================================== ============ ============
+
+The routed database itself reads back clean, with or without the incremental global route and a
+write between; what raises the count is routing the changed nets among the others' wires. On the
+tile the router read its own routing back with 360 markers after its first pass (metal spacing on
+M1 and M2; at the end, 261 of 351 involved clock nets and 241 a supply rail). The repair stage
+therefore keeps the full detailed route. The repository's stage is the one that made P15e, with
+two changes from what P15e taught: the clock step judges all sinks of a net before its first
+buffer, and the margin for tile-fed registers is 35 ps. Neither has been through a detailed route
+or sign-off yet.

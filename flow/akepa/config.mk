@@ -113,8 +113,8 @@ export ECO_HOLD_MARGIN = 5
 export ECO_CLOCK_SLEW = 58
 export ECO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 # Flat timing read tile7 to the east end 25.5 ps worse at hold than the top did with the
-# tiles' views (P15); top registers fed from a tile are held to this margin.
-export ECO_TILE_HOLD_MARGIN = 30
+# tiles' views (P15, and 25.4 ps in P15e); top registers fed from a tile are held to this margin.
+export ECO_TILE_HOLD_MARGIN = 35
 # nets across the tile row whose loads see more slew than this at the slow corner get a buffer
 # at the far mouth of their channel (the limit is 320 ps)
 export ECO_CROSSING_SLEW = 250

@@ -136,9 +136,14 @@ foreach net $nets {
     replace_cell $inst [lindex [get_lib_cells */$best] 0]
     if {$best ne $cell} { incr sized }
   }
-  # a sink still over gets a buffer beside it
+  # A sink still over the limit gets a buffer beside it. The sinks are judged together, before the
+  # first buffer: once a pin of the net moves to a buffer, the timer reads the rest of the net
+  # without wire (P15e left three sinks of one net at 99 ps that way).
+  set still {}
   foreach pin $loads {
-    if {[clock_pin_slew $pin] <= $clock_slew_limit} continue
+    if {[clock_pin_slew $pin] > $clock_slew_limit} { lappend still $pin }
+  }
+  foreach pin $still {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
     eco_buffer clock $net $::env(ECO_CLOCK_BUFFER) [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [list $pin]
     incr buffered
