@@ -11,21 +11,23 @@ ten 256x256 SRAMs. It is built on ASAP7 at 1.12 GHz with OpenROAD-flow-scripts.
 ![akepa routed (run P15e): tiles orange, SRAMs grey, cell density blue](runs/akepa-p15e-route.png)
 
 **The block is not signed off.** The tile (`akepa_tile`) is routed to GDS and gives SIGNOFF PASS
-(run T8, after its timing ECO; run again against today's RTL). The top (`akepa`) was last routed
-to GDS and run through the whole sign-off, the kit's deck included, in run P15e: P15's routed
-database through the routed repair stage (`flow/akepa/eco_repair.tcl`, `flow/eco_droute.tcl`),
-routed again. 26 checks pass, among them size, rtl, DRC, LVS, routing, the grid, IR drop (0.99%
-against 2.0%), port skew and every function check; setup is met at every corner (+5.3 ps at SS)
-and hold at SS and TT. Open are hold at FF (-19.8 ps on 14 endpoints), clock-pin slew at TT on 3
-pins, the slew limit on 144 pins and the capacitance limit on 3
-(`runs/top-p15e-routed-repair.rst`). Adjacent tiles' clock pins lie within 3.8 ps at every
-corner. Every open miss stands in `signoff/pending` with its figure.
+(run T8, after its timing ECO; run again against today's RTL). The top (`akepa`) was last routed to
+GDS and run through the whole sign-off, the kit's deck included, in run P15e: P15's routed database
+through the routed repair stage (`flow/akepa/eco_repair.tcl`, `flow/eco_droute.tcl`, as of commit
+d55f455; the record names the two changes made since), routed again. 26 checks pass, among them
+size, rtl, DRC, LVS, routing, the grid, IR drop (0.99% against 2.0%), port skew and every function
+check; setup is met at every corner (+5.3 ps at SS) and hold at SS and TT. Open are hold at FF
+(-19.8 ps on 14 endpoints), clock-pin slew at TT on 3 pins, the slew limit on 144 pins and the
+capacitance limit on 3 (`runs/top-p15e-routed-repair.rst`). Adjacent tiles' clock pins lie within
+3.8 ps at every corner. Every open miss stands in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen as of commit 0358cf2. Later RTL changes need a reason from a
 report, a review or a failing test. The freeze floorplan is the die of 976 x 256 um (249,856 um2)
 with the tile of 100.656 x 64.8 um (6,522.5 um2).
 
-The figures below are from the runs named in `runs/runs.rst` and from sign-off's own runs.
+The figures below are from the runs named in `runs/runs.rst` and from sign-off's own runs; the top's
+come from run P15e, made with the flow of commit d55f455 (sign-off's own figures in
+`runs/signoff.csv`, recorded with commit 7f281f3).
 
 Targets and results
 -------------------
