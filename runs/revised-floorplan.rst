@@ -226,27 +226,36 @@ setup after repair                        +5.4 ps      -27.5 ps
 The setup miss after Q5's tree is on one clock gate's enable (``_79533_/ENA``), which its earlier
 clock now leaves short.
 
-Q5's global route converged with no overflow at its 13th extra iteration. After the own repair
-setup is met (+14.2 ps, TNS 0) and hold misses at the fast corner by at most 56.0 ps, TNS
--1,119.4 ps, read again from the saved database with global-route parasitics. The worst 40
-endpoints are all in the west stream's scale multipliers and their input queue
-(``west_end.stream.scale[0].multiplier.significand_product[13]`` -56.0 ps, ``pass`` -44.5 ps, the
-queue ``entries`` from -12.2 ps), the same places as in Q4 without the slow leaf. One clock net
-and 227 signal nets cross the row, all through channels.
+Q5's global route converged with no overflow. After the own repair setup is met (+12.2 ps, TNS
+0) and hold misses at the fast corner by at most 25.3 ps, TNS -1,180.4 ps, read again from the
+database with global-route parasitics; the hold repair stopped at its 450-iteration limit with 133
+buffers (RSZ-0064). The worst endpoint is ``east_end.pair_exponents[32]`` (-25.3 ps, setup slack
++87.8 ps), and most of the rest are the west stream's input queue, ``entries[1][*]`` and
+``entries[0][*]`` from ``w_data`` (-11.9 to -16.1 ps, setup slack +126 ps), whose port budget
+counts from a register clock of the north-west branch while the queue is clocked from the west
+end branch, 75 ps later at the fast corner. One clock net and 227 signal nets cross the row, all
+through channels.
+
+A first reading of Q5's global route (setup +14.2 ps, hold -56.0 ps, TNS -1,119.4 ps, worst in
+the west stream's scale multipliers) was taken from a database that did not come from Q5's clock
+tree: it held none of the 65 repeaters and 104 gate delay stages against Q5's 43, since a second
+global route had run in the same build folder. The figures here are from the global route run
+again from Q5's clock tree database.
 
 ============================ ============== ============== ==============
 global route                 Q3             Q4             Q5
 ============================ ============== ============== ==============
 overflow                     0              0              0
-setup (SS)                   -30.4 ps       +9.9 ps        +14.2 ps
-hold (FF)                    -66.5 ps       -136.2 ps      -56.0 ps
-hold TNS (FF)                n/m            -999.3 ps      -1,119.4 ps
+setup (SS)                   -30.4 ps       +9.9 ps        +12.2 ps
+hold (FF)                    -66.5 ps       -136.2 ps      -25.3 ps
+hold TNS (FF)                n/m            -999.3 ps      -1,180.4 ps
 clock nets across the row    4              1              1
 ============================ ============== ============== ==============
 
 .. image:: akepa-q5-grt.png
 
-What is left before detailed routing at this outline: the hold misses in the west stream's scale
-multipliers, which the repair after global routing did not clear within its iterations; units
+What is left before detailed routing at this outline: the hold misses in the west stream's input
+queue and the east end's pair exponents, which the repair after global routing did not clear
+within its iterations; units
 that straddle the row (the first preload converter in Q2); and M7 over the tiles, open but unused.
 Q4 was started into detailed routing outside this record; Q5 is the better start for the next detailed route.

@@ -70,7 +70,7 @@ Q3    akepa      global route            -30.4 (4)  -714.8 (4)   -66.5  0       
 Q4    akepa      clock tree              +5.4 (1)   0 (1)        -61.4  n/m      n/m   n/m      n/m          ``revised-floorplan.rst``
 Q4    akepa      global route            +9.9 (4)   0 (4)        -136.2 0        n/m   n/m      n/m          ``revised-floorplan.rst``
 Q5    akepa      clock tree              -27.5 (1)  -58.3 (1)    -16.1  n/m      n/m   n/m      n/m          ``revised-floorplan.rst``
-Q5    akepa      global route            +14.2 (4)  0 (4)        -56.0  0        n/m   n/m      n/m          ``revised-floorplan.rst``
+Q5    akepa      global route            +12.2 (4)  0 (4)        -25.3  0        n/m   n/m      n/m          ``revised-floorplan.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a

@@ -14,8 +14,8 @@ ten 256x256 SRAMs. It is built on ASAP7 at 1.12 GHz with OpenROAD-flow-scripts.
 the tile is now 62.208 x 105.03 um and the top 816 x 204 um, with the SRAM groups at the two ends
 and the tile row between them. The tile at its new shape is routed to GDS and gives SIGNOFF PASS
 (run T9, setup +5.6 ps, hold +2.0 ps). The top at the new outline is placed at 51.4% utilization
-by the specification's definition and globally routed with no overflow, setup met (+14.2 ps) and
-hold missing by up to 56.0 ps (TNS -1,119.4 ps) in the west stream's scale multipliers (run Q5,
+by the specification's definition and globally routed with no overflow, setup met (+12.2 ps) and
+hold missing by up to 25.3 ps (TNS -1,180.4 ps), mostly in the west stream's input queue (run Q5,
 `runs/revised-floorplan.rst`); it has not been detailed-routed or signed off at that outline. The last whole sign-off of the top is of the
 first outline (976 x 256 um), run P15e: 26 checks pass, setup is met at every corner, hold at FF
 misses by 19.8 ps on 14 endpoints, and slew, capacitance and clock-pin slew miss on a few pins
@@ -35,7 +35,7 @@ Targets and results
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | clock, tile | 1.12 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +5.6 ps, hold +2.0 ps (sign-off, extracted) | T9 | met |
-| clock, top | as above | first outline: setup +5.3 ps at SS, met at every corner; hold met at SS (+6.7 ps) and TT (+7.0 ps), -19.8 ps at FF on 14 endpoints (sign-off, extracted); revised outline at global route: setup +14.2 ps, hold -56.0 ps (TNS -1,119.4 ps) | P15e, Q5 | open |
+| clock, top | as above | first outline: setup +5.3 ps at SS, met at every corner; hold met at SS (+6.7 ps) and TT (+7.0 ps), -19.8 ps at FF on 14 endpoints (sign-off, extracted); revised outline at global route: setup +12.2 ps, hold -25.3 ps (TNS -1,180.4 ps) | P15e, Q5 | open |
 | accumulator loop slack, all 8 instances | at least 0 | +80.5 ps in every instance (flat timing, SS); hold at FF -6.8 ps from tile7 into the top, +37.5 ps or more across every other boundary | P15e | met (loop); boundary hold open |
 | throughput | at most 3,600 cycles per chunk | 3,452 (bench `workload`); with the other 31 engines' packets on the ring 4,156 (new tables, heads of 20 chunks) and 4,178 (stored table, heads of 2 chunks) | bench, `make ring-load` | met alone; open on a loaded ring |
 | outline | top at most 170,000 um2, tile at most 6,600 um2 | tile 6,533.7 um2 (sign-off); top 166,464 um2 placed (Q1), 249,856 um2 routed (P15e) | T9, Q1, P15e | tile met; top open until routed |
