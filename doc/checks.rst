@@ -160,7 +160,8 @@ Flat timing
 SPEF and the tile's SPEF once for each instance (``read_spef -path tileK``), applies the top's
 functional constraints with propagated clocks, and reports at SS and FF, one corner a session:
 
-- the worst setup slack from accumulator to accumulator inside each of the eight tiles, at SS;
+- the worst setup slack from accumulator to accumulator inside each of the eight tiles, at SS,
+  and the worst hold slack on the same paths, at SS and FF;
 - the worst hold slack across each tile boundary (the top into tile 0, tile k into tile k+1,
   tile 7 into the top) through the operand and drain bus pins, at SS and FF.
 
@@ -170,6 +171,10 @@ parasitics, and on an unparsed report. The SPEFs are sign-off's, from
 once with one tile's SPEF left out and once with a period of extra uncertainty, and passes only
 if both fail. The pins that the top drives into every tile (``rst``, ``scan_en``, ``test_mode``,
 ``scan_in``) are not among the boundaries checked.
+
+Besides its text report it writes the figures as a table to ``doc/loop_slack.rst`` (``FLAT_DOC``),
+with the run named by ``FLAT_RUN`` and the netlists, constraints and SPEF files that it read. The
+table is written on a failing run too, with the failures below it.
 
 Clock report
 ------------

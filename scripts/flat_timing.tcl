@@ -39,7 +39,7 @@ proc collect {folder} {
         set kind unparsed
       }
       switch -- $kind {
-        loop - hold {
+        loop - loop_hold - hold {
           lassign $line kind item slack
           if {[llength $line] != 3 || ![string is double -strict $slack]} {
             dict lappend found errors "$corner: unparsed line: $line"
@@ -209,17 +209,17 @@ if {[info exists ::env(FLAT_CORNER)]} {
     }
   }
 
-  # accumulator loops at the slow corner
+  # accumulator loops, setup at SS and hold at both corners
   # Each lane's 40-bit accumulator closes on itself in one cycle, 16 lanes a tile.
   set paths $out/$corner.paths.txt
   file delete $paths
-  if {$corner eq "SS"} {
-    foreach tile $tiles {
-      set accumulators [get_cells -quiet $tile/*mac.accumulator*]
-      set inputs [get_pins -quiet $tile/*mac.accumulator*/D]
-      if {[llength $accumulators] != 640 || [llength $inputs] != 640} {
-        stop "$tile holds [llength $accumulators] accumulator flops with [llength $inputs] D pins, not 640"
-      }
+  foreach tile $tiles {
+    set accumulators [get_cells -quiet $tile/*mac.accumulator*]
+    set inputs [get_pins -quiet $tile/*mac.accumulator*/D]
+    if {[llength $accumulators] != 640 || [llength $inputs] != 640} {
+      stop "$tile holds [llength $accumulators] accumulator flops with [llength $inputs] D pins, not 640"
+    }
+    if {$corner eq "SS"} {
       set ends [find_timing_paths -path_delay max -from $accumulators -to $inputs -sort_by_slack]
       if {![llength $ends]} {
         stop "no accumulator loop path in $tile"
@@ -228,6 +228,13 @@ if {[info exists ::env(FLAT_CORNER)]} {
       report_checks -path_delay max -from $accumulators -to $inputs -format full_clock_expanded \
         -fields {slew capacitance input_pin} -digits 1 >> $paths
     }
+    set ends [find_timing_paths -path_delay min -from $accumulators -to $inputs -sort_by_slack]
+    if {![llength $ends]} {
+      stop "no accumulator loop hold path in $tile"
+    }
+    puts $results [list loop_hold $tile [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]]]
+    report_checks -path_delay min -from $accumulators -to $inputs -format full_clock_expanded \
+      -fields {slew capacitance input_pin} -digits 1 >> $paths
   }
 
   # tile boundaries, hold
@@ -269,14 +276,18 @@ if {[setting FLAT_SELFTEST 0]} {
     set folder $out/selftest/$case
     file delete -force $folder
     file mkdir $folder
-    set status [catch {exec env FLAT_SELFTEST=0 FLAT_OUT=$folder $variable=$value \
+    set status [catch {exec env FLAT_SELFTEST=0 FLAT_OUT=$folder FLAT_DOC=$folder/loop_slack.rst \
+      FLAT_RUN=selftest-$case $variable=$value \
       [info nameofexecutable] -no_init -no_splash -exit $script >& $folder/run.log}]
     set channel [open $folder/run.log]
-    set last [lindex [split [string trim [read $channel]] \n] end]
+    set log [string trim [read $channel]]
     close $channel
-    if {!$status || $last ne "FLAT TIMING FAIL"} {
+    if {!$status || [lindex [split $log \n] end] ne "FLAT TIMING FAIL"} {
       lappend problems "$case: the run did not fail, see $folder/run.log"
       continue
+    }
+    if {[string match "*does not parse cleanly*" $log]} {
+      lappend problems "$case: $folder/loop_slack.rst does not parse, see $folder/run.log"
     }
     set found [collect $folder]
     if {$case eq "missing_spef"} {
@@ -286,12 +297,38 @@ if {[setting FLAT_SELFTEST 0]} {
           lappend problems "$case: $corner does not fail on tile5 alone, see $folder/flat_timing.rpt"
         }
       }
+
+      # no loop figure from a half-annotated design, and the table says so
+      set table ""
+      if {[file exists $folder/loop_slack.rst]} {
+        set channel [open $folder/loop_slack.rst]
+        set table [read $channel]
+        close $channel
+      }
+      foreach tile $tiles {
+        foreach corner $corners {
+          if {[value $found loop_hold $tile $corner] ne ""} {
+            lappend problems "$case: a $corner loop hold slack was reported for $tile"
+          }
+        }
+        if {![regexp -line "^$tile +missing +missing +missing\$" $table]} {
+          lappend problems "$case: $folder/loop_slack.rst does not show $tile as missing"
+        }
+      }
     } else {
       set positive {}
       foreach tile $tiles {
         set slack [value $found loop $tile SS]
         if {$slack eq "" || $slack >= 0} {
           lappend positive "loop $tile"
+        }
+        foreach corner $corners {
+          set slack [value $found loop_hold $tile $corner]
+          if {$slack eq "" || $slack >= 0} {
+            lappend positive "loop hold $tile $corner"
+          } elseif {![string match "*FAIL: negative $corner loop hold slack in $tile\n*" $log]} {
+            lappend problems "$case: the run does not fail on the $corner loop hold in $tile"
+          }
         }
       }
       foreach boundary $boundaries {
@@ -314,7 +351,8 @@ if {[setting FLAT_SELFTEST 0]} {
     puts "FLAT TIMING SELFTEST FAIL"
     exit 1
   }
-  puts "FLAT TIMING SELFTEST PASS: a missing tile5 SPEF and one period more uncertainty both fail"
+  puts "FLAT TIMING SELFTEST PASS: a missing tile5 SPEF and one period more uncertainty both fail,\
+    loop hold included"
   exit 0
 }
 
@@ -339,40 +377,58 @@ dict for {corner status} $exits {
     lappend problems "$corner: the session ended with status $status, see $out/$corner.log"
   }
 }
-set report [open $out/flat_timing.rpt w]
+
+# figures against zero
+# A figure missing from a session that stopped is not listed again, because the stop already is.
+proc figure {kind item corner what} {
+  set slack [value $::found $kind $item $corner]
+  if {$slack eq ""} {
+    if {![dict exists $::found stopped $corner]} {
+      lappend ::problems "no $corner $what"
+    }
+    return missing
+  }
+  if {$slack < 0} {
+    lappend ::problems "negative $corner $what"
+  }
+  return $slack
+}
+
+set loops {}
+foreach tile $tiles {
+  dict set loops $tile [list [figure loop $tile SS "loop setup slack in $tile"] \
+    [figure loop_hold $tile SS "loop hold slack in $tile"] \
+    [figure loop_hold $tile FF "loop hold slack in $tile"]]
+}
+set holds {}
+foreach boundary $boundaries {
+  dict set holds $boundary [list [figure hold $boundary SS "hold slack across $boundary"] \
+    [figure hold $boundary FF "hold slack across $boundary"]]
+}
+
+# the run and what it read
+set run [setting FLAT_RUN ""]
+set doc [setting FLAT_DOC doc/loop_slack.rst]
+set spefs {}
+foreach level {top tile} pattern [list $top_spef $tile_spef] {
+  foreach corner $corners {
+    dict set spefs $level $corner [string map [list \{corner\} $corner] $pattern]
+  }
+}
+
+# text report
 set lines {}
 lappend lines "Flat timing of akepa with eight akepa_tile instances, clocks $clocks"
 lappend lines "written by scripts/flat_timing.tcl" ""
+lappend lines "run       [expr {$run eq "" ? "run not named" : $run}]"
 lappend lines "netlists  $top_netlist" "          $tile_netlist"
 lappend lines "SPEF      $top_spef" "          $tile_spef (read_spef -path for each instance)" ""
-lappend lines [format "%-16s %14s" instance "loop setup SS"]
-foreach tile $tiles {
-  set slack [value $found loop $tile SS]
-  if {$slack eq ""} {
-    set slack missing
-    if {![dict exists $found stopped SS]} {
-      lappend problems "no loop slack for $tile"
-    }
-  } elseif {$slack < 0} {
-    lappend problems "negative loop slack in $tile"
-  }
-  lappend lines [format "%-16s %14s" $tile $slack]
+lappend lines [format "%-16s %14s %14s %14s" instance "loop setup SS" "loop hold SS" "loop hold FF"]
+dict for {tile row} $loops {
+  lappend lines [format "%-16s %14s %14s %14s" $tile {*}$row]
 }
 lappend lines "" [format "%-16s %14s %14s" boundary "hold SS" "hold FF"]
-foreach boundary $boundaries {
-  set row {}
-  foreach corner $corners {
-    set slack [value $found hold $boundary $corner]
-    if {$slack eq ""} {
-      set slack missing
-      if {![dict exists $found stopped $corner]} {
-        lappend problems "no $corner hold slack for $boundary"
-      }
-    } elseif {$slack < 0} {
-      lappend problems "negative $corner hold slack across $boundary"
-    }
-    lappend row $slack
-  }
+dict for {boundary row} $holds {
   lappend lines [format "%-16s %14s %14s" $boundary {*}$row]
 }
 lappend lines "" "slack in ps"
@@ -385,11 +441,86 @@ foreach corner $corners {
   set memory [expr {[dict exists $found memory_mb $corner] ? [dict get $found memory_mb $corner] : "?"}]
   lappend lines "$corner session: $seconds s, peak $memory MB, log $out/$corner.log"
 }
+
+# reST table
+# Problems go into a literal block because a tool message can hold characters that reST reads
+# as markup.
+set text {}
+lappend text ".. Generated by scripts/flat_timing.tcl through ``make flat-timing``." \
+  ".. Do not edit by hand, run the target again instead." ""
+lappend text "Accumulator loop slack" "======================" ""
+set clocking [expr {$clocks eq "ideal" ? "ideal clocks" : "propagated clocks"}]
+lappend text "Every ``akepa_tile`` instance holds 16 lanes of 40-bit accumulators, each of which" \
+  "closes on itself in one cycle. The table gives the worst slack from an accumulator flop to an" \
+  "accumulator D pin in each instance, timed flat on the routed top with the tile's parasitics" \
+  "read into every instance: setup at SS, hold at SS and FF. The hold across each tile boundary" \
+  "through the operand and drain bus pins follows. Setup across the boundaries is not timed" \
+  "here. Slack is in ps, with $clocking." ""
+set rule [format "%-20s  %-9s  %-9s  %-9s" [string repeat = 20] [string repeat = 9] \
+  [string repeat = 9] [string repeat = 9]]
+lappend text $rule [string trimright [format "%-20s  %-9s  %-9s  %-9s" "instance or boundary" \
+  "setup SS" "hold SS" "hold FF"]] $rule
+dict for {tile row} $loops {
+  lappend text [string trimright [format "%-20s  %-9s  %-9s  %-9s" $tile {*}$row]]
+}
+dict for {boundary row} $holds {
+  lappend text [string trimright [format "%-20s  %-9s  %-9s  %-9s" $boundary "not timed" {*}$row]]
+}
+lappend text $rule ""
+if {[llength $problems]} {
+  lappend text "The check failed on these figures and inputs::" ""
+  foreach problem $problems {
+    lappend text "   [string map [list \n "\n   "] $problem]"
+  }
+} else {
+  lappend text "Every figure is zero or more and the check passed."
+}
+lappend text "" "Run" "---" ""
+lappend text "The figures come from the files below, written at\
+  [clock format [clock seconds] -gmt 1 -format {%Y-%m-%d %H:%M}] UTC." ""
+lappend text ":Run: [expr {$run eq "" ? "run not named" : "``$run``"}]"
+lappend text ":Top netlist: ``$top_netlist``"
+lappend text ":Tile netlist: ``$tile_netlist``"
+lappend text ":Constraints: ``$sdc``"
+foreach level {top tile} {
+  set files {}
+  foreach corner $corners {
+    lappend files "``[dict get $spefs $level $corner]`` ($corner)"
+  }
+  set label [expr {$level eq "top" ? "Top SPEF" : "Tile SPEF"}]
+  set note [expr {$level eq "tile" ? ", each read into all eight instances" : ""}]
+  lappend text ":$label: [join $files ",\n   "]$note"
+}
+if {[catch {
+  file mkdir [file dirname $doc]
+  set channel [open $doc w]
+  puts $channel [join $text \n]
+  close $channel
+} message]} {
+  lappend problems "$doc not written: $message"
+}
+
+# docutils must read the table without a warning
+set parse {
+import io, sys
+import docutils.core
+warnings = io.StringIO()
+docutils.core.publish_doctree(open(sys.argv[1]).read(), source_path=sys.argv[1],
+    settings_overrides={"report_level": 2, "warning_stream": warnings})
+sys.exit(warnings.getvalue() or None)
+}
+if {[catch {exec python3 -c $parse $doc 2>@1} message]} {
+  regsub {\s*child process exited abnormally$} $message "" message
+  lappend problems "$doc does not parse cleanly with docutils: [string trim $message]"
+}
+lappend lines "table $doc"
+
 foreach problem $problems {
   lappend lines "FAIL: $problem"
 }
 set verdict [expr {[llength $problems] ? "FLAT TIMING FAIL" : "FLAT TIMING PASS"}]
 lappend lines $verdict
+set report [open $out/flat_timing.rpt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
