@@ -163,10 +163,11 @@ signoff-top: final-top signoff-tile
 
 signoff-checks: signoff-top
 	$(MAKE) --no-print-directory -k flat-timing scan-shift-tile scan-shift-top clock-report \
-	  four-state-final operand-latency-final vt-share layout-checks-selftest row-crossings \
+	  four-state-final operand-latency-top vt-share layout-checks-selftest row-crossings \
 	  ring-load pin-order-check pin-order-selftest SCAN_SHIFT_STAGE=final \
 	  CLOCK_ODB=build/flow/akepa/results/asap7/akepa/base/6_final.odb \
-	  CLOCK_SPEF=build/signoff/akepa/parasitics/{kit}.spef
+	  CLOCK_SPEF=build/signoff/akepa/parasitics/{kit}.spef \
+	  FLAT_RUN="make signoff at commit $$(git rev-parse --short HEAD)"
 
 stage-times:
 	mkdir -p build/signoff

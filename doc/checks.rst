@@ -99,9 +99,28 @@ argument        netlist
 ``place``       written from ``3_place.odb`` of the tile by ``openroad`` (``write_verilog``),
                 with the SDFH scan flops
 ``final``       ``6_final.v`` of the routed tile
+``top``         ``6_final.v`` of the routed top with ``6_final.v`` of the routed tile
+                (``OPERAND_LATENCY_TOP``, ``OPERAND_LATENCY_TILE``), see below
 ``--selftest``  tile 3 takes a copy of the chosen netlist in which the output register of the
                 operand valid bit (``valid_east``) is replaced by an inverter, which must fail
 =============== ===============================================================================
+
+The ``top`` stage (``make operand-latency-top``, run with the sign-off) simulates the routed top
+with its eight routed tiles instead of the chain. ``tests/operand_latency_top_tb.sv`` brings the
+block out of reset, writes the ring packets of the ``small`` case (the decay table, then M = 1
+with the start), streams the case's west beats with the east side always ready, and records each
+valid operand at every tile's ``op_in`` and ``op_out`` pins inside the top netlist. It pairs the
+operands in order, checks their data across each tile with the row slots moved down one place,
+and stops once 128 operands have left tile 7. It prints the latency of each tile and fails if the
+latencies differ or are not 2 cycles, if a tile sees no operand, if data differ, on an unknown
+valid bit, on a refused ring access, or after 20,000 cycles. The cell models are the scan shift
+check's copies, with 100 ps on every flop output and no timing checks, because the tree reaches
+the tiles through different numbers of buffers and the tiles could otherwise take in a value in
+the same time step in which their neighbour launches it. The ring clock runs at 4 ns instead of
+20 ns to shorten the table writes; the ring crossing is a four-phase handshake, so the period does
+not change what the ring or the tiles do. The drain bus is not checked in this stage. Its
+self-test (``make operand-latency-top-selftest``) points instance ``tile3`` of a copy of the top
+netlist at the tile with the flop removed and passes only if tile 3 alone changes its latency.
 
 Threshold flavors
 -----------------

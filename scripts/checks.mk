@@ -23,6 +23,14 @@ operand-latency-place:
 operand-latency-final:
 	scripts/operand_latency.sh final
 
+# the routed top with its eight routed tiles
+.PHONY: operand-latency-top operand-latency-top-selftest
+operand-latency-top:
+	scripts/operand_latency.sh top
+
+operand-latency-top-selftest:
+	scripts/operand_latency.sh top --selftest
+
 vt-share:
 	python3 scripts/vt_share.py
 
@@ -56,3 +64,4 @@ checks-selftest:
 .PHONY: layout-checks-selftest
 layout-checks-selftest:
 	FLAT_SELFTEST=1 sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	scripts/operand_latency.sh top --selftest
