@@ -211,55 +211,15 @@ utl::info FLW 989 "eco repair: $crossings nets across the tile row given a buffe
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
+source [file join [file dirname [info script]] hold_cells.tcl]
+# the detailed placer's grid, which insert_buffer needs; the cells that steps 1 and 2 added are not
+# legal yet, so its verdict is not wanted here
+catch {check_placement}
 set tile_margin $::env(ECO_TILE_HOLD_MARGIN)
-set setup_floor $::env(ECO_SETUP_MARGIN)
 set tile_outputs [get_pins -of_objects [get_cells -filter "ref_name == akepa_tile"] -filter "direction == output"]
-proc end_slack {pin side} {
-  set paths [find_timing_paths -path_delay $side -to $pin -group_path_count 1]
-  if {[llength $paths] == 0} { return 1e30 }
-  return [get_property [lindex $paths 0] slack]
-}
-set held 0
-set paths [find_timing_paths -through $tile_outputs -path_delay min -slack_max $tile_margin \
-  -group_path_count 100000 -endpoint_path_count 1]
-set ends {}
-foreach path $paths {
-  set end [get_property $path endpoint]
-  if {[get_property [get_cells -of_objects $end] ref_name] eq "akepa_tile"} continue
-  lappend ends $end
-}
+set ends [hold_ends $tile_margin $tile_outputs]
 utl::info FLW 986 "eco repair: [llength $ends] top endpoints fed from a tile with hold under $tile_margin ps"
-# the kit's hold cells from the shortest delay to the longest
-set hold_cells {}
-foreach size {1 2 3 4} {
-  if {[llength [get_lib_cells -quiet */HB${size}xp67_ASAP7_75t_R]] > 0} {
-    lappend hold_cells HB${size}xp67_ASAP7_75t_R
-  }
-}
-if {[llength $hold_cells] == 0} {
-  utl::error FLW 988 "eco repair: no hold cell HB*xp67_ASAP7_75t_R in the libraries"
-}
-foreach end $ends {
-  for {set round 0} {$round < 3} {incr round} {
-    if {[end_slack $end min] >= $tile_margin} break
-    lassign [[sta::sta_to_db_pin $end] getAvgXY] ok x y
-    set buffer [get_cells [[eco_buffer hold [get_nets -of_objects $end] [lindex $hold_cells 0] \
-      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [list $end]] getName]]
-    # the longest hold cell that keeps setup, stopping at the first that reaches the margin
-    set kept [lindex $hold_cells 0]
-    foreach cell [lrange $hold_cells 1 end] {
-      if {[end_slack $end min] >= $tile_margin} break
-      replace_cell $buffer [lindex [get_lib_cells */$cell] 0]
-      if {[end_slack $end max] < $setup_floor} {
-        replace_cell $buffer [lindex [get_lib_cells */$kept] 0]
-        break
-      }
-      set kept $cell
-    }
-    incr held
-    if {[end_slack $end max] < $setup_floor} break
-  }
-}
+set held [hold_in_front $ends $tile_margin $::env(ECO_SETUP_MARGIN) eco_hold]
 utl::info FLW 998 "eco repair: $held hold cells in front of top registers fed from a tile"
 
 # 4. Gated branches clocked too early for their inputs. A clock gate's registers that miss setup as
@@ -354,6 +314,10 @@ repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
   -max_iterations 600
+worst_hold
+set ends [hold_ends $::env(ECO_HOLD_MARGIN)]
+set added [hold_in_front $ends $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) eco_hold_end]
+utl::info FLW 979 "eco repair: $added hold cells in front of [llength $ends] endpoints that the repair left under $::env(ECO_HOLD_MARGIN) ps"
 worst_hold
 
 # 6. Only new and resized cells may move: every other placed cell is locked while they are

@@ -25,6 +25,13 @@ repair_timing_helper -hold -max_iterations 450
 # route: without it the nets the repair touched took the thin layers, and setup went from the
 # repair's +15.0 ps to -65.2 ps (P13); with it, to -0.3 ps (P14, same repair).
 global_route -start_incremental
+
+# what the hold repair left, with hold cells in front of single endpoints
+source [file join [file dirname [info script]] hold_cells.tcl]
+check_placement
+set ends [hold_ends $::env(HOLD_SLACK_MARGIN)]
+set added [hold_in_front $ends $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) hold_end]
+utl::info FLW 978 "global route repair: $added hold cells in front of [llength $ends] endpoints under $::env(HOLD_SLACK_MARGIN) ps"
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 

@@ -1,0 +1,112 @@
+# Hold cells in front of single endpoints. repair_timing -hold stops on some endpoints that have
+# room for delay (RSZ-0064): in run Q5 it left 1,180 ps of hold TNS after global routing, most of
+# it at registers with more than 80 ps of setup slack, and 1,050 more iterations changed nothing.
+# A hold cell that drives only the endpoint pin mends them. The cells are added and sized for
+# all endpoints at once, a step a pass, so that the timer updates once a pass. Sourced by the
+# repair after global routing and by the routed repair.
+
+# the kit's hold cells from the shortest delay to the longest
+proc hold_cell_masters {} {
+  set cells {}
+  foreach size {1 2 3 4} {
+    if {[llength [get_lib_cells -quiet */HB${size}xp67_ASAP7_75t_R]] > 0} {
+      lappend cells HB${size}xp67_ASAP7_75t_R
+    }
+  }
+  if {[llength $cells] == 0} {
+    utl::error FLW 975 "hold cells: no hold cell HB*xp67_ASAP7_75t_R in the libraries"
+  }
+  return $cells
+}
+
+# endpoints under the margin, leaving out the tiles' own inputs
+proc hold_ends {margin {through {}}} {
+  set arguments [list -path_delay min -slack_max $margin -group_path_count 100000 \
+    -endpoint_path_count 1]
+  if {[llength $through] > 0} {
+    lappend arguments -through $through
+  }
+  set ends {}
+  foreach path [find_timing_paths {*}$arguments] {
+    set end [get_property $path endpoint]
+    set inst [get_cells -quiet -of_objects $end]
+    if {[llength $inst] == 0 || [get_property $inst ref_name] eq "akepa_tile"} continue
+    lappend ends $end
+  }
+  return [lsort -unique $ends]
+}
+
+proc pin_slack {pin side} {
+  set slack [get_property $pin slack_$side]
+  if {![string is double -strict $slack]} {
+    return 1e30
+  }
+  return $slack
+}
+
+# Each pass gives every endpoint still under the margin one step more delay: its last hold cell
+# one size longer, or a new shortest cell once the last is the longest, up to three cells. A step
+# that takes setup under the floor is taken back and ends that endpoint. insert_buffer is given the
+# cell's and the net's names, since without them it stopped with a segmentation fault. Returns the
+# number of cells added.
+proc hold_in_front {ends margin setup_floor prefix} {
+  set cells [hold_cell_masters]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set chains [dict create]
+  set active {}
+  foreach end $ends {
+    if {[pin_slack $end min] < $margin && [pin_slack $end max] >= $setup_floor} {
+      lappend active $end
+      dict set chains $end {}
+    }
+  }
+  set added 0
+  while {[llength $active] > 0} {
+    set steps {}
+    foreach end $active {
+      set chain [dict get $chains $end]
+      set last [lindex $chain end]
+      set size [expr {$last eq "" ? -1 : [lsearch -exact $cells [get_property $last ref_name]]}]
+      if {$last ne "" && $size < [llength $cells] - 1} {
+        replace_cell $last [lindex [get_lib_cells */[lindex $cells [expr {$size + 1}]]] 0]
+        lappend steps [list $end resize $last [lindex $cells $size]]
+      } elseif {[llength $chain] < 3} {
+        lassign [[sta::sta_to_db_pin $end] getAvgXY] ok x y
+        incr ::hold_cell_count
+        set name ${prefix}_$::hold_cell_count
+        insert_buffer -net [get_nets -of_objects $end] -buffer_cell [lindex $cells 0] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name $name -net_name ${name}_net -load_pins [list $end]
+        # the new cell is the driver of the endpoint's net, whatever name it was given
+        set driver [[[sta::sta_to_db_pin $end] getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne [lindex $cells 0]} {
+          utl::error FLW 976 "hold cells: no hold cell found in front of [get_full_name $end]"
+        }
+        set buffer [get_cells [[$driver getInst] getName]]
+        dict set chains $end [concat $chain [list $buffer]]
+        lappend steps [list $end insert $buffer ""]
+        incr added
+      }
+    }
+    set active {}
+    foreach step $steps {
+      lassign $step end kind buffer previous
+      if {[pin_slack $end max] < $setup_floor} {
+        if {$kind eq "resize"} {
+          replace_cell $buffer [lindex [get_lib_cells */$previous] 0]
+        } else {
+          # remove_buffers with an empty list would strip every buffer of the design
+          if {[llength $buffer] != 1} {
+            utl::error FLW 977 "hold cells: no single hold cell to take back at [get_full_name $end]"
+          }
+          remove_buffers $buffer
+          incr added -1
+        }
+      } elseif {[pin_slack $end min] < $margin} {
+        lappend active $end
+      }
+    }
+  }
+  return $added
+}
+set ::hold_cell_count 0
