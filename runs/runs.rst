@@ -71,6 +71,10 @@ Q4    akepa      clock tree              +5.4 (1)   0 (1)        -61.4  n/m     
 Q4    akepa      global route            +9.9 (4)   0 (4)        -136.2 0        n/m   n/m      n/m          ``revised-floorplan.rst``
 Q5    akepa      clock tree              -27.5 (1)  -58.3 (1)    -16.1  n/m      n/m   n/m      n/m          ``revised-floorplan.rst``
 Q5    akepa      global route            +12.2 (4)  0 (4)        -25.3  0        n/m   n/m      n/m          ``revised-floorplan.rst``
+Q5    akepa      hold cells, probe       +12.2 (4)  0 (4)        -18.6  0        n/m   n/m      n/m          ``top-q5-route.rst``
+Q5    akepa      detailed route          -78.8 (2)  -892 (2)     -40.2  0        0     n/m      n/m          ``top-q5-route.rst``
+Q5    akepa      routed repair           +5.0 (6)   n/m          -6.8   n/m      n/m   n/m      n/m          ``top-q5-route.rst``
+Q5    akepa      repair route, stopped   n/m        n/m          n/m    n/m      n/m   n/m      n/m          ``top-q5-route.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a

@@ -8,18 +8,22 @@ accumulators, and streams both states east to the chunk matrix engine. The top (
 the west and east streams, the sequencer, the preload and drain paths, a register ring node and
 ten 256x256 SRAMs. It is built on ASAP7 at 1.12 GHz with OpenROAD-flow-scripts.
 
-![akepa at 816 x 204 um after global routing (run Q5): tiles orange, SRAMs grey, cell density blue](runs/akepa-q5-grt.png)
+![akepa at 816 x 204 um after detailed routing (run Q5): tiles orange, SRAMs grey, cell density blue](runs/akepa-q5-route.png)
 
 **The block is not signed off.** The floorplan was revised at closure (specification, Floorplan):
 the tile is now 62.208 x 105.03 um and the top 816 x 204 um, with the SRAM groups at the two ends
 and the tile row between them. The tile at its new shape is routed to GDS and gives SIGNOFF PASS
 (run T9, setup +5.6 ps, hold +2.0 ps). The top at the new outline is placed at 51.4% utilization
-by the specification's definition and globally routed with no overflow, setup met (+12.2 ps) and
-hold missing by up to 25.3 ps (TNS -1,180.4 ps), mostly in the west stream's input queue (run Q5,
-`runs/revised-floorplan.rst`); it has not been detailed-routed or signed off at that outline. The last whole sign-off of the top is of the
-first outline (976 x 256 um), run P15e: 26 checks pass, setup is met at every corner, hold at FF
-misses by 19.8 ps on 14 endpoints, and slew, capacitance and clock-pin slew miss on a few pins
-(``runs/top-p15e-routed-repair.rst``). Every open miss stands in `signoff/pending` with its figure.
+by the specification's definition and detailed-routed with no violation (run Q5,
+`runs/top-q5-route.rst`). A whole sign-off of that route before the routed repair (Q5n, read
+through a copy of the top's configuration) passes 27 checks, among them drc, lvs, static IR drop
+(1.22%) and the outline goal (166,464 um2), and misses setup by 78.8 ps at SS, hold by 40.2 ps at
+FF, slew on 179 pins and clock-pin slew on 11. The routed repair takes setup to +5.0 ps and hold
+to -6.8 ps with the flow's extraction, but its full detailed route was stopped unfinished, so the
+top at the new outline has no repaired route and no sign-off of its committed configuration. The
+last whole sign-off of that configuration is of the first outline (976 x 256 um), run P15e: 26
+checks pass, setup is met at every corner, hold at FF misses by 19.8 ps on 14 endpoints, and slew,
+capacitance and clock-pin slew miss on a few pins (``runs/top-p15e-routed-repair.rst``). Every open miss stands in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen as of commit 0358cf2. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -27,7 +31,8 @@ report, a review or a failing test.
 The figures below are from the runs named in `runs/runs.rst` and from sign-off's own runs
 (`runs/signoff.csv`, written by `signoff run --record`). The tile's come from run T9 (commit
 49b1f18's flow); the top's routed figures from run P15e (flow of commit d55f455, first outline)
-and the revised outline's from runs Q1 to Q5 (commits 49b1f18 to 4d27f7b).
+and the revised outline's from runs Q1 to Q5 (commits 49b1f18 to 4d27f7b up to global routing,
+d026c02 for the routed repair).
 
 Targets and results
 -------------------
@@ -35,21 +40,21 @@ Targets and results
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | clock, tile | 1.12 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +5.6 ps, hold +2.0 ps (sign-off, extracted) | T9 | met |
-| clock, top | as above | first outline: setup +5.3 ps at SS, met at every corner; hold met at SS (+6.7 ps) and TT (+7.0 ps), -19.8 ps at FF on 14 endpoints (sign-off, extracted); revised outline at global route: setup +12.2 ps, hold -25.3 ps (TNS -1,180.4 ps) | P15e, Q5 | open |
-| accumulator loop slack, all 8 instances | at least 0 | +80.5 ps in every instance (flat timing, SS); hold at FF -6.8 ps from tile7 into the top, +37.5 ps or more across every other boundary | P15e | met (loop); boundary hold open |
+| clock, top | as above | first outline: setup +5.3 ps at SS, met at every corner; hold met at SS (+6.7 ps) and TT (+7.0 ps), -19.8 ps at FF on 14 endpoints (sign-off, extracted); revised outline, detailed route before the routed repair: setup -78.8 ps, hold -40.2 ps at FF (sign-off, extracted) | P15e, Q5n | open |
+| accumulator loop slack, all 8 instances | at least 0 | setup +96.9 ps at SS, hold +103.3 ps at SS and +46.8 ps at FF in every instance (flat timing, `doc/loop_slack.rst`); boundary hold at FF -17.0 ps from tile7 into the top before the routed repair, +62.9 ps or more across every other boundary | Q5n | met (loop); boundary hold open |
 | throughput | at most 3,600 cycles per chunk | 3,452 (bench `workload`); with the other 31 engines' packets on the ring 4,156 (new tables, heads of 20 chunks) and 4,178 (stored table, heads of 2 chunks) | bench, `make ring-load` | met alone; open on a loaded ring |
-| outline | top at most 170,000 um2, tile at most 6,600 um2 | tile 6,533.7 um2 (sign-off); top 166,464 um2 placed (Q1), 249,856 um2 routed (P15e) | T9, Q1, P15e | tile met; top open until routed |
+| outline | top at most 170,000 um2, tile at most 6,600 um2 | tile 6,533.7 um2 (sign-off); top 166,464 um2, detailed-routed, sign-off's goal check passes on Q5n; the signed configuration's last run is 249,856 um2 (P15e) | T9, Q5n, P15e | tile met; top open until signed off |
 | tile cells | 26,000 planned (limit 52,000 at synthesis) | 26,642 at synthesis | T9 | met |
 | top cells | restated as about 48,000 (limit 96,000 at synthesis) | 50,577 at synthesis, 47,588 by sign-off's count | P15e (sign-off's size check) | met |
-| SLVT share | at most 32% at each level | tile 14.6%, top 5.5% (final netlists, `make vt-share`) | T8, P15 | met |
+| SLVT share | at most 32% at each level | tile 13.1%, top 7.4% (final netlists, `scripts/vt_share.py`; the top before the routed repair) | T9, Q5n | met |
 | tile utilization | 58% at the start | 57.6% (synthesized cells over the core), 72% placed and routed | T9 | met |
 | top utilization | 52% of the area that SRAMs and halos leave free | 51.4% placed (specification's definition, `scripts/check_floorplan.py`); the first outline 30.7% | Q1, P15 | met at placement |
 | channels between tiles | at most 10 um | 5.184 um | Q1 | met |
-| adjacent tile clock skew | at most 10 ps at every corner | 3.8 ps at SS, 2.7 ps at FF, 3.0 ps at TT (first outline) | P15e, clock report | met (first outline) |
-| same operand latency in every tile | identical | 2 cycles in all 8 tile netlists (synthesis, placement and the routed tile) | `make operand-latency-final` | met |
+| adjacent tile clock skew | at most 10 ps at every corner | 1.9 ps at SS, 1.1 ps at FF, 1.5 ps at TT (clock report, sign-off's SPEF) | Q5n | met |
+| same operand latency in every tile | identical | 2 cycles in all 8 tiles of the routed top's netlist on 128 operands (`make operand-latency-top`), and in the synthesized, placed and routed tile netlists | Q5n, T9 | met |
 | scan chains | every chain shifts | tile 4 chains, top 41 chains, both routed | P15, `scripts/scan_shift.py` | met |
 | testbench | passes on RTL, coverage 90%, mutants | 12 of 12 runs, 100% lines and branches, mutants pass at both levels | sign-off | met |
-| IR drop | 1.0% tile, 2.0% top, SRAMs at 3 mW (estimate) | tile 0.61%; top 0.76% VDD, 0.99% VSS (first outline) | T9, P15e | met |
+| IR drop | 1.0% tile, 2.0% top, SRAMs at 3 mW (estimate) | tile 0.61%; top 1.20% VDD, 1.22% VSS (revised outline, before the routed repair) | T9, Q5n | met |
 
 What is in the repository
 -------------------------
