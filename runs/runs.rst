@@ -75,6 +75,7 @@ Q5    akepa      hold cells, probe       +12.2 (4)  0 (4)        -18.6  0       
 Q5    akepa      detailed route          -78.8 (2)  -892 (2)     -40.2  0        0     n/m      n/m          ``top-q5-route.rst``
 Q5    akepa      routed repair           +5.0 (6)   n/m          -6.8   n/m      n/m   n/m      n/m          ``top-q5-route.rst``
 Q5    akepa      repair route, stopped   n/m        n/m          n/m    n/m      n/m   n/m      n/m          ``top-q5-route.rst``
+Q6    akepa      global route            +12.1 (4)  0 (4)        -18.6  0        n/m   n/m      n/m          ``top-q5-route.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a

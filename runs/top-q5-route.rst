@@ -60,6 +60,16 @@ short paths start on a clock branch that runs early at the fast corner. The rout
 P15e's route ran through with the shared procedure (41 tile-fed endpoints, 41 cells, hold +5.0
 ps after the repair, no endpoint left for the new step).
 
+Q6 takes Q5's clock tree through the committed global route with the hold cells (commit 1a74adb;
+the first try, with the placement check unguarded, stopped with DPL-0033 on the repair's own
+cells). In 37 min at 4 threads it converged with no overflow; the repair added 133 buffers and
+the new step 195 hold cells in front of 213 endpoints::
+
+    [INFO FLW-0978] global route repair: 195 hold cells in front of 213 endpoints under 10 ps
+
+Setup is +12.1 ps (TNS 0) and hold -18.6 ps at FF (TNS -94.7 ps) on the same ten endpoints as
+above, after the incremental route. Q6's global route is the start for the next detailed route.
+
 First detailed route
 --------------------
 
