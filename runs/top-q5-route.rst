@@ -121,6 +121,12 @@ the way of closing the top through this stage: the full detailed route of the re
 much as the first one or more, and setup moved by 91 ps between global and detailed routing, so
 that a margin kept at one route does not carry across the next.
 
+A run of the router alone on the repaired database with every guide cleared and a fresh global
+route (no overflow, 16 extra iterations) counted 2,803 and 3,693 violations at a tenth and a fifth
+of its first pass, as the first route did (2,658 and 3,788), and was stopped there. The repaired
+netlist routes as easily as the first one; what slowed the repair's route is the guides that the
+repaired database carries over from the first route.
+
 Project checks on Q5n
 ---------------------
 
@@ -162,4 +168,5 @@ What limits the top at this outline
 - Setup moved by 91 ps from global to detailed routing (+12.2 ps to -78.8 ps) on paths across
   the tile row, so the repair after global routing does not predict the routed top.
 - The routed repair's full detailed route costs as much as the first route or more, and did not
-  fit in the session.
+  fit in the session. From the carried-over guides it had eight times the first route's violations
+  a fifth of the way into its first pass; from a fresh global route it had as many as the first.
