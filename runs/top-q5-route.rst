@@ -127,6 +127,11 @@ of its first pass, as the first route did (2,658 and 3,788), and was stopped the
 netlist routes as easily as the first one; what slowed the repair's route is the guides that the
 repaired database carries over from the first route.
 
+``flow/eco_droute.tcl`` therefore clears every guide and wire of the repaired database and routes
+it globally again (resistance-aware, with the flow's layer adjustments) before the detailed route.
+The stage ran on Q5's repaired database through its global route (no overflow) into the detailed
+router's pin access, where it was stopped; it has not yet made a routed database.
+
 Project checks on Q5n
 ---------------------
 
