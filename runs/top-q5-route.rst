@@ -115,8 +115,8 @@ extraction::
 
 The detailed route that follows routes every signal net again from the guides. It counted 29,164
 violations a fifth of the way into its first pass, 56 min in (the first detailed route: 3,788 at
-that point, 8 min in), and was stopped, since at that rate it would not have ended within the
-session. The repaired database (``5_6_eco.odb``) stays in the build cache. Two things stand in
+that point, 8 min in), and was stopped, since at that rate it would have run for many hours. The
+repaired database (``5_6_eco.odb``) stays in the build cache. Two things stand in
 the way of closing the top through this stage: the full detailed route of the repair costs as
 much as the first one or more, and setup moved by 91 ps between global and detailed routing, so
 that a margin kept at one route does not carry across the next.
@@ -172,6 +172,5 @@ What limits the top at this outline
   ``significand_product``).
 - Setup moved by 91 ps from global to detailed routing (+12.2 ps to -78.8 ps) on paths across
   the tile row, so the repair after global routing does not predict the routed top.
-- The routed repair's full detailed route costs as much as the first route or more, and did not
-  fit in the session. From the carried-over guides it had eight times the first route's violations
+- The routed repair's full detailed route costs as much as the first route or more. From the carried-over guides it had eight times the first route's violations
   a fifth of the way into its first pass; from a fresh global route it had as many as the first.
