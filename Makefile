@@ -79,6 +79,7 @@ route-top: cts-top
 # against the extracted wires, and the detailed route of only the nets that it changed. The
 # threshold swaps follow.
 eco-top: route-top
+	$(TOP) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract
 	$(TOP) run RUN_SCRIPT=flow/akepa/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair
 	$(TOP) run RUN_SCRIPT=flow/eco_droute.tcl RUN_LOG_NAME_STEM=5_7_eco_route
 	$(TOP) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco

@@ -2,23 +2,21 @@
 # wires of the routed top it mends what the route left: clock pins over the clock slew limit,
 # hold from the tiles into the top with the margin that the tiles' views lack against flat timing,
 # slew and capacitance, setup and hold. New and resized cells are legalised with every other cell
-# locked, and the nets that they touch are routed again globally. Every other net keeps its guides,
-# and the detailed route of the second stage routes every signal net from the guides again (see
-# below why). Writes 5_6_eco.odb.
+# locked, and the nets that they touch lose their wires and are routed again globally. Every
+# other net keeps its wires for the detailed route of the second stage. Writes 5_6_eco.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The flow's own extraction. Cells and nets that the repair adds have no extracted wires: the
-# timer reads them without wire, which the margins below allow for.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_6_eco.spef
-write_spef $spef
+# The flow's own extraction, made by flow/eco_extract.tcl. Cells and nets that the repair adds
+# have no extracted wires: the timer reads them without wire, which the margins below allow for.
+set spef $::env(RESULTS_DIR)/5_route_extracted.spef
+if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/5_route.odb]} {
+  utl::error FLW 980 "eco repair: $spef is missing or older than 5_route.odb"
+}
 read_spef $spef
-file delete $spef
 
 # insert_buffer names the cell and the net it makes (without names it stopped with a segmentation
 # fault in this OpenROAD)
@@ -391,21 +389,9 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-# The detailed router does not take up a routed database where it left it: given the guides of the
-# touched nets only, and every other net's wires, it counted 290,269 violations a tenth of the way
-# into its first pass (P15e), as many as when every net kept both. So every signal net loses its
-# wires and the detailed route starts again from the guides, which are the first route's but for
-# the touched nets.
-# A repair that changed nothing keeps every wire, and the detailed route is skipped.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[dict size $dirty] == 0 && $removed == 0} break
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-utl::info FLW 987 [format "eco repair: %d new or resized cells (%d of them placed anew), %d removed; %d nets touched, %d others given new guides; the wires of %d further nets removed for the detailed route" \
-  [llength $changed] $moved $removed [dict size $dirty] $rerouted $destroyed]
+# The wires of every other net stay. With them, the detailed router starts from the first route
+# and mends only what changed (Q5's route given to it again: 202 violations a tenth of the way
+# into its first pass, against 3,788 when routing from the guides alone).
+utl::info FLW 987 [format "eco repair: %d new or resized cells (%d of them placed anew), %d removed; %d nets touched, %d others given new guides" \
+  [llength $changed] $moved $removed [dict size $dirty] $rerouted]
 orfs_write_db $::env(RESULTS_DIR)/5_6_eco.odb
