@@ -224,7 +224,7 @@ previous pass has been drained, for example while the east sink stalls. The next
 loaded by then and starts a few cycles later, so the group moves on with its pipeline intact, and
 the window that drains the pass comes at least 8 cycles after the next pass's first position.
 
-Directed tests and proofs outside the benches settle three of the four. The tile's directed unit
+Directed tests and proofs outside the benches settle all four. The tile's directed unit
 test (``tests/unit/tile_directed_tb.sv``, run by ``make mutant-tests`` with the unit tests) drives
 one tile by the drain bus rules of the specification: it checks that the drain tag stays idle
 through reset, which fails on the ``tag_east`` mutant, and it holds a pass's last position back by
@@ -235,9 +235,14 @@ top's own logic, with the tiles, SRAMs and other instances cut out, under the as
 ``core_reset`` lasts at least two cycles; a second proof shows that ``core_reset`` is ``rst_n``
 delayed by five edges, so the specification's minimum reset gives it four. Both proofs fail on
 their bad inputs (stage 3 loaded in reset, the assumption dropped, a delay of four edges). The
-``read_pending`` mutant has no verdict: it can change the buffer's ``read_data`` and the east
-end's ``preload_data``, so a true property needs the east end and the preload return together, on
-which abc pdr ran 30 minutes and smtbmc z3 50 minutes without an answer. It stays a survivor.
+``read_pending`` mutant can change the buffer's ``read_data`` and the east end's ``preload_data``,
+so its proof (``make mutant-proof-read-pending``) takes the east end and the preload return
+together, with a helper invariant that ties buffer 0's read data to the reads still on their way
+to a consumer. By k-induction at depth 2 on smtbmc with Yices, in about five minutes, no output and
+no other register bit of the unit can differ. The unit holds no sum wider than 24 bits. abc pdr had
+given no verdict in 30 minutes and smtbmc z3 none in 50. The proof ends in a counterexample when
+buffer 0 flags its read data after a write instead of a read
+(``make mutant-proof-read-pending-selftest``).
 
 Ring load run
 -------------

@@ -26,11 +26,23 @@ mutant-proofs:
 	  --engine "abc pdr" --build $(MUTANT_BUILD)/proof_checkpoint_haul
 	cd tests/formal && sby -f core_reset_delay.sby -d ../../$(MUTANT_BUILD)/core_reset_delay proof
 
-# no verdict so far: abc pdr ran for half an hour and smtbmc z3 for fifty minutes
+# The helper makes the miter inductive in one step. Yices proves it in about five minutes, where
+# abc pdr gave no verdict in half an hour and smtbmc z3 none in fifty minutes.
 mutant-proof-read-pending:
 	python3 tests/unit/apply_mutant.py read_pending $(MUTANT_BUILD)/read_pending
 	python3 tests/formal/run_equiv.py read_pending $(MUTANT_BUILD)/read_pending/rtl \
-	  --engine "smtbmc z3" --depth 2 --timeout 7200 --build $(MUTANT_BUILD)/proof_read_pending
+	  --engine "smtbmc yices" --depth 2 --timeout 2400 --build $(MUTANT_BUILD)/proof_read_pending
+
+# The proof must end in a counterexample when buffer 0 flags its read data after a write. A
+# failure of the script itself also exits with 1, so the verdict line is checked instead.
+.PHONY: mutant-proof-read-pending-selftest
+mutant-proof-read-pending-selftest:
+	python3 tests/unit/apply_mutant.py read_pending_write $(MUTANT_BUILD)/read_pending_write
+	python3 tests/formal/run_equiv.py read_pending $(MUTANT_BUILD)/read_pending_write/rtl \
+	  --engine "smtbmc yices" --depth 2 --timeout 2400 --build $(MUTANT_BUILD)/selftest_read_pending_write \
+	  | tee $(MUTANT_BUILD)/selftest_read_pending_write.out
+	grep -q "^FAIL read_pending: counterexample" $(MUTANT_BUILD)/selftest_read_pending_write.out
+	@echo "PASS: the read_pending proof fails on mutant read_pending_write"
 
 # Each proof must fail on a change that does reach an output, the haul proof without its reset
 # assumption, and the reset delay at four edges.

@@ -38,6 +38,19 @@ MUTANTS = {
          "assign busy = valid_west || valid_operand || valid_product",
          "assign busy = valid_west || (s == 2 ? 1'b0 : valid_operand) || valid_product"),
     ],
+    # not a sign-off mutant: buffer 0 flags its read data after a write instead of a read, for the
+    # read_pending proof's self-test
+    "read_pending_write": [
+        ("akepa_buffer.sv",
+         "module akepa_buffer (",
+         "module akepa_buffer #(\n    parameter bit MUTANT = 1'b0\n) ("),
+        ("akepa_buffer.sv",
+         "            read_pending <= sram_enable & ~sram_write;",
+         "            read_pending <= sram_enable & (MUTANT ? sram_write : ~sram_write);"),
+        ("akepa_east_end.sv",
+         "        akepa_buffer buffer (",
+         "        akepa_buffer #(.MUTANT(index == 0)) buffer ("),
+    ],
     # not a sign-off mutant: a variant that does change an output, for the haul proof's self-test
     "haul_stage3": [
         ("akepa.sv",
