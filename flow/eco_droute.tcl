@@ -4,6 +4,22 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_6_eco.odb 5_route.sdc
 
 set block [ord::get_db_block]
+
+# The router stopped Q6's route in its third pass with DRT-1231 (a pin without access point) on
+# the untouched scan enable net of east_end.east.queue[1][50], though pin access had found one
+# there. The nets on the pins named here lose their wires and are routed from their guides.
+foreach pin [regexp -all -inline {\S+} $::env(ECO_ROUTE_RELEASE_PINS)] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 981 "eco route: pin $pin is not in the database"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 982 "eco route: the wires of [$net getName] on $pin removed"
+}
+
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [llength [$net getGuides]] == 0} continue

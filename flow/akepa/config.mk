@@ -146,6 +146,8 @@ export ECO_SKEW_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_SKEW_BUFFERS = 6
 # each of its setup and hold passes stops after this many minutes
 export ECO_MINUTES = 10
+# pins whose nets the repair's detailed route takes from their guides (flow/eco_droute.tcl)
+export ECO_ROUTE_RELEASE_PINS = east_end.east.queue\[1\]\[50\]$$_DFF_P_/SE
 
 # finish
 # fakeram7_256x256 ships without a layout, so the merge leaves its cells empty

@@ -8,7 +8,7 @@ accumulators, and streams both states east to the chunk matrix engine. The top (
 the west and east streams, the sequencer, the preload and drain paths, a register ring node and
 ten 256x256 SRAMs. It is built on ASAP7 at 1.12 GHz with OpenROAD-flow-scripts.
 
-![akepa at 816 x 204 um after detailed routing (run Q5): tiles orange, SRAMs grey, cell density blue](runs/akepa-q5-route.png)
+![akepa at 816 x 204 um after detailed routing (run Q6): tiles orange, SRAMs grey, cell density blue](runs/akepa-q6-route.png)
 
 **The block is not signed off.** The floorplan was revised at closure (specification, Floorplan):
 the tile is now 62.208 x 105.03 um and the top 816 x 204 um, with the SRAM groups at the two ends
@@ -18,9 +18,12 @@ by the specification's definition and detailed-routed with no violation (run Q5,
 `runs/top-q5-route.rst`). A whole sign-off of that route before the routed repair (Q5n, read
 through a copy of the top's configuration) passes 27 checks, among them drc, lvs, static IR drop
 (1.22%) and the outline goal (166,464 um2), and misses setup by 78.8 ps at SS, hold by 40.2 ps at
-FF, slew on 179 pins and clock-pin slew on 11. The routed repair takes setup to +5.0 ps and hold
-to -6.8 ps with the flow's extraction, but its full detailed route was stopped unfinished, so the
-top at the new outline has no repaired route and no sign-off of its committed configuration. The
+FF, slew on 179 pins and clock-pin slew on 11. Run Q6 (the same clock tree through the committed
+global route with its hold cells) was detailed-routed with no violation and repaired on the routed
+database to setup +5.1 ps and hold +4.8 ps with the flow's extraction. The repair's own detailed
+route now starts from the first route's wires (`runs/top-q6-route.rst`); it stopped once on a pin
+without access point and was started again. The top at the new outline therefore has no repaired
+route yet and no sign-off of its committed configuration. The
 last whole sign-off of that configuration is of the first outline (976 x 256 um), run P15e: 26
 checks pass, setup is met at every corner, hold at FF misses by 19.8 ps on 14 endpoints, and slew,
 capacitance and clock-pin slew miss on a few pins (``runs/top-p15e-routed-repair.rst``). Every open miss stands in `signoff/pending` with its figure.
@@ -31,8 +34,8 @@ report, a review or a failing test.
 The figures below are from the runs named in `runs/runs.rst` and from sign-off's own runs
 (`runs/signoff.csv`, written by `signoff run --record`). The tile's come from run T9 (commit
 49b1f18's flow); the top's routed figures from run P15e (flow of commit d55f455, first outline)
-and the revised outline's from runs Q1 to Q5 (commits 49b1f18 to 4d27f7b up to global routing,
-d026c02 for the routed repair).
+and the revised outline's from runs Q1 to Q6 (commits 49b1f18 to 4d27f7b up to global routing,
+d026c02 and 6208116 for the routed repair).
 
 Targets and results
 -------------------
@@ -75,7 +78,8 @@ Tools and test command
 
 The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys with
-`read_slang`, Verilator, Icarus Verilog, OpenROAD and Python 3 with NumPy. The test command is
+`read_slang`, SymbiYosys with Yices and Z3, Verilator, Icarus Verilog, OpenROAD and Python 3 with
+NumPy. The test command is
 
     make ci
 
@@ -84,8 +88,8 @@ lock, design, bench, coverage and mutants checks at both levels, the four-state 
 tile, holds it to the floorplan and scan targets, runs `signoff run --early` on both levels, and
 runs the operand-latency, threshold-voltage and scan-data checks and the self-tests of the
 project's checks. `make signoff` rebuilds both levels from committed files into `build/`, to GDS
-with their ECO stages (at the top the routed repair, which routes the top a second time, then the
-threshold swaps), builds the hand-off views of each level (`make handoff`: GDS, LEF, Liberty at three corners,
+with their ECO stages (at the top the routed repair, whose detailed route starts from the first
+route's wires, then the threshold swaps), builds the hand-off views of each level (`make handoff`: GDS, LEF, Liberty at three corners,
 netlist, SPEF and SDC by mode, into `build/handoff/`) ahead of its `signoff run`, which holds the
 committed pin order in `signoff/pins/` equal to the built one, runs the project's checks on the
 routed netlists (flat timing, scan shift, clock report, four-state, operand latency, threshold
