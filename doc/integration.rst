@@ -131,7 +131,7 @@ What is not signed off
 ----------------------
 
 The tile is signed off at its final shape (run T9). The top at the outline above has been placed
-and detailed-routed (run Q5), and a sign-off of that route before the routed repair (Q5n) missed
+and detailed-routed (runs Q5 and Q6), and a sign-off of Q5's route before the routed repair (Q5n) missed
 setup by 78.8 ps, hold at the fast corner by 40.2 ps, the slew limit on 179 pins and the clock
 slew limit on 11; the routed repair and its route are not finished, so the top is not signed off at this
 outline. The last whole sign-off of the top's configuration is of the first outline (976 x 256
