@@ -80,6 +80,7 @@ Q5x   akepa      repair route, stopped   n/m        n/m          n/m    n/m     
 Q6    akepa      detailed route          -71.4 (7)  n/m          -48.5  0        0     n/m      n/m          ``top-q6-route.rst``
 Q6    akepa      routed repair           +5.1 (6)   n/m          +4.8   n/m      n/m   n/m      n/m          ``top-q6-route.rst``
 Q6    akepa      repair route, DRT-1231  n/m        n/m          n/m    n/m      1,783 n/m      n/m          ``top-q6-route.rst``
+Q6    akepa      repair route, swaps     +5.1 (7)   n/m          -1.5   n/m      0     n/m      n/m          ``top-q6-route.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a
@@ -93,7 +94,7 @@ try overflowed, its other two were stopped in the hold repair. P9w is a study of
 router's count, and sign-off's deck judged none of its markers (``tile-clock-tree-and-route.rst``).
 
 (6) The routed repair's own reading, with the flow's extraction and the cells that it added read
-without wire. (7) The flow's extraction, read by the routed repair before its steps; hold at FF.
+without wire. (7) The flow's extraction of the routed database, before the routed repair or after the threshold swaps; hold at FF.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level, written by
 ``signoff run --record``. P8's cell area is sign-off's figure for the top's own cells.

@@ -83,12 +83,22 @@ The pin's instance and its scan enable net (``net20027``, 61 pins) were not touc
 repair, and no new cell stands within 2 um of it. Pin access run alone on the repaired database
 found an access point on every pin, this one included, so the pin lost its access inside the
 detailed route. ``flow/eco_droute.tcl`` now removes the wires of the nets on the pins listed in
-``ECO_ROUTE_RELEASE_PINS`` (this one), which are then routed from their guides. The stage was
-started again from the same repaired database; it had not finished when this record was written.
+``ECO_ROUTE_RELEASE_PINS`` (this one), which are then routed from their guides.
+
+Started again from the same repaired database, the stage ended with no violation after 2 h 15 min
+at 8 threads (4,898, 1,880, 1,681, 43, 16, 17, 12, 12 and 0 at the end of each pass). The
+threshold swaps that follow read the routed repair with the flow's extraction::
+
+    eco: setup slack -38.3 ps before, 5.1 ps after 12 threshold swaps
+    eco: hold slack -2.8 ps before, -1.5 ps after 1 threshold swaps; setup 5.1 ps
+    eco: 13 threshold swaps applied
+
+So the repair's +5.1 ps of setup, read with its own cells unwired, came out at -38.3 ps once they
+were routed, and the swaps recovered it.
 
 Not done
 --------
 
-Q6 has no repaired route yet, so there are no swaps, no final database and no sign-off of it. The
-sign-off figures of the outline are still Q5n's (``top-q5-route.rst``). Whether the router stops
-on another pin later in the second try is not known until it ends.
+Q6's finish, GDS and sign-off had not run when this record was written, so the sign-off figures
+of the outline are still Q5n's (``top-q5-route.rst``). Why the router lost the pin's access point
+is not known.
