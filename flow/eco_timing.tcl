@@ -5,19 +5,27 @@
 # already meets the margin and hold. The swaps are found here,
 # with extracted parasitics, and written as a script that flow/eco_apply.tcl applies to the
 # database in a session of its own, so that no extraction data is saved with it.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] eco_load.tcl]
+eco_read_routed 5_route.odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_eco.spef
 write_spef $spef
 read_spef $spef
+eco_read_constraints
 
 set margin $::env(ECO_SETUP_MARGIN)
 set before [sta::worst_slack -max]
-set hold_floor [expr {min(0.0, [sta::worst_slack -min])}]
+# Each corner keeps its hold slack at zero, or at its own worst where it already misses: with one
+# floor for all, a setup swap could open a hold miss at FF down to the depth of SS's worst.
+proc corner_hold {corner} {
+  expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12}
+}
+set hold_floors {}
+foreach corner $::env(CORNERS) {
+  lappend hold_floors $corner [expr {min(0.0, [corner_hold $corner])}]
+}
 
 # the faster flavor of a cell: LVT and RVT go to SLVT
 proc faster {inst} {
@@ -78,7 +86,12 @@ proc end_hold {pin} {
   if {[llength $ends] == 0} { return 1e30 }
   return [get_property [lindex $ends 0] slack]
 }
-proc hold_kept {} { expr {[sta::worst_slack -min] >= $::hold_floor} }
+proc hold_kept {} {
+  foreach {corner floor} $::hold_floors {
+    if {[corner_hold $corner] < $floor} { return 0 }
+  }
+  return 1
+}
 proc setup_kept {} { expr {[sta::worst_slack -max] >= $::setup_floor} }
 
 set swaps {}

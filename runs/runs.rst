@@ -81,6 +81,7 @@ Q6    akepa      detailed route          -71.4 (7)  n/m          -48.5  0       
 Q6    akepa      routed repair           +5.1 (6)   n/m          +4.8   n/m      n/m   n/m      n/m          ``top-q6-route.rst``
 Q6    akepa      repair route, DRT-1231  n/m        n/m          n/m    n/m      1,783 n/m      n/m          ``top-q6-route.rst``
 Q6    akepa      repair route, swaps     +5.1 (7)   n/m          -1.5   n/m      0     n/m      n/m          ``top-q6-route.rst``
+Q6    akepa      GDS, sign-off (8)       -9.4 (2)   -14.3 (2)    -1.5   0        0     73,729   12,457 um2   ``top-q6-signoff-eco.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a
@@ -92,6 +93,8 @@ the own repair and its incremental route (P11's four earlier attempts stopped in
 (5) At the start of the repair after global routing, with global-route parasitics; P12's first
 try overflowed, its other two were stopped in the hold repair. P9w is a study of a 1,080 um wide die, outside the committed floorplan. (2) Sign-off's own extraction, SS for setup and FF for hold; DRC is the
 router's count, and sign-off's deck judged none of its markers (``tile-clock-tree-and-route.rst``).
+
+(8) Hold is sign-off's worst, at SS; hold at FF was +0.6 ps.
 
 (6) The routed repair's own reading, with the flow's extraction and the cells that it added read
 without wire. (7) The flow's extraction of the routed database, before the routed repair or after the threshold swaps; hold at FF.

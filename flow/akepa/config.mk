@@ -144,6 +144,12 @@ export ECO_CROSSING_BUFFER = BUFx6f_ASAP7_75t_L
 # to this many buffers
 export ECO_SKEW_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_SKEW_BUFFERS = 6
+# the kit's max_transition (ps), which sign-off holds every pin to; the electrical repair after the
+# repair's route (flow/akepa/eco_electrical.tcl) sizes a driver to clear it by a tenth
+export ECO_SLEW_LIMIT = 320
+# and gives endpoints still under this hold slack a hold cell; sign-off's hold matched the flow's
+# extraction to 0.1 ps on Q6
+export ECO_LAST_HOLD_MARGIN = 1
 # each of its setup and hold passes stops after this many minutes
 export ECO_MINUTES = 10
 # pins whose nets the repair's detailed route takes from their guides (flow/eco_droute.tcl)

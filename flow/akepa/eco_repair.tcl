@@ -4,9 +4,8 @@
 # slew and capacitance, setup and hold. New and resized cells are legalised with every other cell
 # locked, and the nets that they touch lose their wires and are routed again globally. Every
 # other net keeps its wires for the detailed route of the second stage. Writes 5_6_eco.odb.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. eco_load.tcl]
+eco_read_routed 5_route.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -17,6 +16,7 @@ if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)
   utl::error FLW 980 "eco repair: $spef is missing or older than 5_route.odb"
 }
 read_spef $spef
+eco_read_constraints
 
 # insert_buffer names the cell and the net it makes (without names it stopped with a segmentation
 # fault in this OpenROAD)
@@ -51,40 +51,9 @@ proc worst_hold {} {
 }
 worst_hold
 
-# what was routed: each instance's master and place
-set routed [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-# each net's guides, to find the nets that the incremental global route changes
-proc guide_key {net} {
-  set key {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend key [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }
-  return $key
-}
-proc pin_key {net} {
-  set key {}
-  foreach iterm [$net getITerms] {
-    lappend key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $key]
-}
-set guides_before [dict create]
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  dict set guides_before [$net getName] [guide_key $net]
-  dict set pins_before [$net getName] [pin_key $net]
-}
-
-remove_fillers
-# the global route's own layer adjustments, without its long-wire split
-source [file join [file dirname [info script]] grt_adjust.tcl]
-global_route -start_incremental
+# the routed state, before anything changes
+source [file join [file dirname [info script]] eco_nets.tcl]
+eco_snapshot
 
 # 1. Clock pins over the limit. The tree's buffers were sized on estimates; a few sinks sit at the
 # far end of a long branch. The driver is sized up first; a sink still over the limit gets a
@@ -307,9 +276,17 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
 }
 utl::info FLW 995 "eco repair: $skewed gated branches clocked later, $skew_buffers buffers"
 
-# 5. Slew, capacitance, setup and hold, with the flow's hold cells
+# 5. Slew, capacitance, setup and hold, with the flow's hold cells for hold alone. Allowed in
+# repair_design, the hold buffers split Q6's long nets across the tile row with HB1xp67, the
+# smallest buffer, which drove up to 40 fF once routed.
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
   -max_iterations 600
 worst_hold
@@ -318,80 +295,6 @@ set added [hold_in_front $ends $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) 
 utl::info FLW 979 "eco repair: $added hold cells in front of [llength $ends] endpoints that the repair left under $::env(ECO_HOLD_MARGIN) ps"
 worst_hold
 
-# 6. Only new and resized cells may move: every other placed cell is locked while they are
-# legalised, so that no routed net is disturbed.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $routed $name]} {
-    lappend changed $inst
-    continue
-  }
-  if {[lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# The nets that the repair touched: those of new cells, of cells placed anew or of another
-# footprint, and every net whose pins changed. A flavor swap in place keeps its pins.
-set dirty [dict create]
-set moved 0
-foreach inst $changed {
-  set name [$inst getName]
-  if {[dict exists $routed $name]} {
-    lassign [dict get $routed $name] master x y
-    set old [[ord::get_db] findMaster $master]
-    if {[list $x $y] eq [$inst getLocation] && [$old getWidth] == [[$inst getMaster] getWidth]} continue
-    incr moved
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set dirty [$net getName] 1
-    }
-  }
-}
-set removed 0
-foreach name [dict keys $routed] {
-  if {[$block findInst $name] eq "NULL"} { incr removed }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pin_key $net]} {
-    dict set dirty $name 1
-  }
-}
-foreach name [dict keys $dirty] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -resistance_aware \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Only the touched nets were routed again globally; every other net keeps its guides.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $dirty $name] && [dict get $guides_before $name] ne [guide_key $net]} {
-    incr rerouted
-  }
-}
-# The wires of every other net stay. With them, the detailed router starts from the first route
-# and mends only what changed (Q5's route given to it again: 202 violations a tenth of the way
-# into its first pass, against 3,788 when routing from the guides alone).
-utl::info FLW 987 [format "eco repair: %d new or resized cells (%d of them placed anew), %d removed; %d nets touched, %d others given new guides" \
-  [llength $changed] $moved $removed [dict size $dirty] $rerouted]
+# 6. New and resized cells legalised, the nets that they touch without wires and guided again
+eco_release "eco repair"
 orfs_write_db $::env(RESULTS_DIR)/5_6_eco.odb
