@@ -79,7 +79,7 @@ route-top: cts-top
 # against the extracted wires, and the detailed route of only the nets that it changed. The
 # threshold swaps follow. The electrical repair then reads the cells that the routed repair added
 # with their own wires, sizes what is over a slew or capacitance limit, and routes those nets
-# again, and the swaps close what that moved. The second route releases no listed pin.
+# again, and the swaps close what that moved.
 eco-top: route-top
 	$(TOP) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract
 	$(TOP) run RUN_SCRIPT=flow/akepa/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair
@@ -88,7 +88,7 @@ eco-top: route-top
 	$(TOP) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	$(TOP) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_eco_extract
 	$(TOP) run RUN_SCRIPT=flow/akepa/eco_electrical.tcl RUN_LOG_NAME_STEM=5_8_eco_electrical
-	$(TOP) run RUN_SCRIPT=flow/eco_droute.tcl RUN_LOG_NAME_STEM=5_9_eco_route ECO_ROUTE_RELEASE_PINS=
+	$(TOP) run RUN_SCRIPT=flow/eco_droute.tcl RUN_LOG_NAME_STEM=5_9_eco_route
 	$(TOP) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_10_eco
 	$(TOP) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_11_eco_apply
 

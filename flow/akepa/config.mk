@@ -152,7 +152,9 @@ export ECO_SLEW_LIMIT = 320
 export ECO_LAST_HOLD_MARGIN = 1
 # each of its setup and hold passes stops after this many minutes
 export ECO_MINUTES = 10
-# pins whose nets the repair's detailed route takes from their guides (flow/eco_droute.tcl)
+# Pins whose nets each of the repair's detailed routes takes from their guides (flow/eco_droute.tcl).
+# The router stopped on this pin with DRT-1231 in the third pass of both routes that kept its wires
+# (Q6's repair route and Q7's electrical route), and went through whenever its net was routed anew.
 export ECO_ROUTE_RELEASE_PINS = east_end.east.queue\[1\]\[50\]$$_DFF_P_/SE
 
 # finish
