@@ -46,8 +46,8 @@ to 2,383 of M4). A matrix engine that abuts the east edge with its pins on the s
 the same heights connects by straight M4 wires, without touching the block's pins: ``e_data[k]``
 meets its ``data[k]`` at the same y, and so on. A neighbour placed at another height must move by a
 multiple of 0.048 um (the M4 pitch) to stay on track. The figures are those of the placed top
-(run Q3) and are the same in the detailed-routed top (run Q5n); the final pin order file is
-written from the final database.
+(run Q3) and are the same in the pin order file written from the final database of run Q6
+(``signoff/pins/akepa.csv``).
 
 The pins are 0.2 um deep from the die edge and 0.024 um wide.
 
@@ -108,14 +108,12 @@ across them every 10.8 um. The chip's grid connects on M9. The static IR drop bu
 rail, shared as 1.0% inside a tile and 2.0% in the top, with each SRAM taken at 3 mW, an estimate,
 because the SRAM model has no power view. The chip's own drop down to the block's M9 is not in
 that budget. Sign-off's static analysis, with every SRAM at 3 mW and so an estimate, reads 0.61%
-in the tile (run T9) and 1.20% on VDD and 1.22% on VSS in the top at this outline (run Q5n, the
-route before the routed repair), the worst point near the state SRAMs' clock feed at (643.5,
-127.4) um.
+in the tile (run T9) and 0.94% on VDD and 1.07% on VSS in the top at this outline (run Q6).
 
-Sign-off's power figure for the top is 258.6 mW at the typical corner (run Q5n), with the activity
+Sign-off's power figure for the top is 258.8 mW at the typical corner (run Q6), with the activity
 of the testbench's sustained workload run (``test=workload``, clk at 892 ps, ring clock at 20 ns):
-222.8 mW in the macros (the eight tiles and the ten SRAMs at their 3 mW estimate), 51.8 mW
-internal, 15.0 mW switching and 1.4 mW leakage in the top's own cells, 13.5 mW of it in the clock
+222.8 mW in the macros (the eight tiles and the ten SRAMs at their 3 mW estimate), 51.9 mW
+internal, 15.0 mW switching and 1.4 mW leakage in the top's own cells, 13.6 mW of it in the clock
 network.
 
 Test
@@ -130,9 +128,10 @@ the middle.
 What is not signed off
 ----------------------
 
-The tile is signed off at its final shape (run T9). The top at the outline above has been placed
-and detailed-routed (runs Q5 and Q6), and a sign-off of Q5's route before the routed repair (Q5n) missed
-setup by 78.8 ps, hold at the fast corner by 40.2 ps, the slew limit on 179 pins and the clock
-slew limit on 11; the routed repair and its route are not finished, so the top is not signed off at this
-outline. The last whole sign-off of the top's configuration is of the first outline (976 x 256
-um, run P15e). Every open item stands in ``signoff/pending`` with its figure.
+The tile is signed off at its final shape (run T9), also under sign-off's release bars. The top at
+the outline above was routed, repaired and signed as run Q6, which missed setup by 9.4 ps at SS on
+two ``e_ready`` paths, hold by 1.5 ps at SS on one register pair, and the slew and capacitance
+limits on 45 pins behind 12 drivers; the sign-off ECO that addresses them (run Q7) has not been
+signed, so the top is not signed off. The clock report finds 176 clock tree pins over 60 ps of
+slew at the typical corner, inside the tree where sign-off does not judge slew. Every open item
+stands in ``signoff/pending`` with its figure.

@@ -89,7 +89,11 @@ Fixes in the flow
   (``flow/akepa/eco_nets.tcl``, shared with the routed repair). Its detailed route and a second
   round of swaps follow.
 
-On Q6's final database the electrical repair found the same 45 pins as sign-off::
+Sign-off ECO (Q7)
+-----------------
+
+Q7 is Q6's final database through the new stages. The electrical repair found the same 45 pins as
+sign-off, and left hold cells at the three endpoints that the swaps had left under 1 ps::
 
     eco electrical: 45 pins over their slew or capacitance limit
     eco electrical: place18731 BUFx6f_ASAP7_75t_L to BUFx16f_ASAP7_75t_L
@@ -99,8 +103,25 @@ On Q6's final database the electrical repair found the same 45 pins as sign-off:
     eco electrical: wire36172 HB1xp67_ASAP7_75t_L to BUFx2_ASAP7_75t_L
     ...
     eco electrical: 11 drivers sized up; 1 pins still over: wire30745/A
+    eco electrical: 3 hold cells in front of 3 endpoints under 1 ps
     eco electrical: 1 nets routed again at twice the width: net20383
-    eco electrical: 11 new or resized cells (11 of them placed anew), 0 removed; 26 nets touched
+    eco electrical: 14 new or resized cells (11 of them placed anew), 0 removed; 32 nets touched
+
+Run on Q6's final database as a test, the swap stage with the constraints read afresh found
+setup at -7.4 ps (sign-off: -9.4 ps) and took it to +5.1 ps with 2 swaps; it found no swap for
+the -1.5 ps hold miss, which the hold cells above now take.
+
+The electrical repair's detailed route kept the wires of every other net, including the scan
+enable net on which Q6's repair route had stopped, since the second route was first run without
+the listed pin. It stopped on that pin in the same place, 90% into its third pass, after 1 h 33
+min at 8 threads (1,837, 990 and 918 violations)::
+
+    [ERROR DRT-1231] Pin east_end.east.queue\[1\]\[50\]$_DFF_P_/SE does not have access point
+
+Every detailed route of the repair stages now releases the listed pin. Started again from the
+same repaired database at 14 threads (the flow pins 8; the machine had nothing else to run), the
+route counted 1,862, 1,005, 925 and 45 violations after its first four passes and 18 from its
+ninth, where it still was at the time of this record.
 
 A trial of sizing the clock tree's drivers the same way (not committed) found 450 tree pins over
 58 ps at SS. Moving each ``ICGx1`` gate up to ``ICGx2`` to ``ICGx5`` brought its loads from 65 to

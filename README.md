@@ -12,30 +12,26 @@ ten 256x256 SRAMs. It is built on ASAP7 at 1.12 GHz with OpenROAD-flow-scripts.
 
 **The block is not signed off.** The floorplan was revised at closure (specification, Floorplan):
 the tile is now 62.208 x 105.03 um and the top 816 x 204 um, with the SRAM groups at the two ends
-and the tile row between them. The tile at its new shape is routed to GDS and gives SIGNOFF PASS
-(run T9, setup +5.6 ps, hold +2.0 ps). The top at the new outline is placed at 51.4% utilization
-by the specification's definition and detailed-routed with no violation (run Q5,
-`runs/top-q5-route.rst`). A whole sign-off of that route before the routed repair (Q5n, read
-through a copy of the top's configuration) passes 27 checks, among them drc, lvs, static IR drop
-(1.22%) and the outline goal (166,464 um2), and misses setup by 78.8 ps at SS, hold by 40.2 ps at
-FF, slew on 179 pins and clock-pin slew on 11. Run Q6 (the same clock tree through the committed
-global route with its hold cells) was detailed-routed with no violation and repaired on the routed
-database to setup +5.1 ps and hold +4.8 ps with the flow's extraction. The repair's own detailed
-route now starts from the first route's wires (`runs/top-q6-route.rst`); it stopped once on a pin
-without access point and was started again. The top at the new outline therefore has no repaired
-route yet and no sign-off of its committed configuration. The
-last whole sign-off of that configuration is of the first outline (976 x 256 um), run P15e: 26
-checks pass, setup is met at every corner, hold at FF misses by 19.8 ps on 14 endpoints, and slew,
-capacitance and clock-pin slew miss on a few pins (``runs/top-p15e-routed-repair.rst``). Every open miss stands in `signoff/pending` with its figure.
+and the tile row between them. The tile at its new shape is routed to GDS and gives SIGNOFF PASS,
+also under sign-off's release bars (run T9, setup +5.6 ps, hold +2.0 ps). The top at the new
+outline is placed at 51.4% utilization by the specification's definition, detailed-routed,
+repaired on the routed database and signed as run Q6 (`runs/top-q6-signoff-eco.rst`): 25 checks
+pass, among them drc, lvs, static IR drop (1.07%), clock-pin slew and the outline goal
+(166,464 um2); setup misses by 9.4 ps at SS on 2 endpoints, hold by 1.5 ps at SS on 1 (+0.6 ps
+at FF), and slew and capacitance on 45 pins behind 12 drivers. Their causes were found, and the
+flow now addresses them: port budgets read against a reference pin frozen at the clock tree stage, and hold
+buffers that the routed repair took as plain buffers on nets across the tile row. The sign-off
+ECO stage that follows the routed repair (run Q7: drivers sized over their own wires, one net
+widened, hold cells for the last misses) is in its detailed route and has not been signed. Every
+open miss stands in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen as of commit 0358cf2. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 The figures below are from the runs named in `runs/runs.rst` and from sign-off's own runs
 (`runs/signoff.csv`, written by `signoff run --record`). The tile's come from run T9 (commit
-49b1f18's flow); the top's routed figures from run P15e (flow of commit d55f455, first outline)
-and the revised outline's from runs Q1 to Q6 (commits 49b1f18 to 4d27f7b up to global routing,
-d026c02 and 6208116 for the routed repair).
+49b1f18's flow); the top's from runs Q1 to Q6 (commits 49b1f18 to 4d27f7b up to global routing,
+d026c02 and 6208116 for the routed repair), signed at commit e3abec9.
 
 Targets and results
 -------------------
@@ -43,21 +39,22 @@ Targets and results
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | clock, tile | 1.12 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +5.6 ps, hold +2.0 ps (sign-off, extracted) | T9 | met |
-| clock, top | as above | first outline: setup +5.3 ps at SS, met at every corner; hold met at SS (+6.7 ps) and TT (+7.0 ps), -19.8 ps at FF on 14 endpoints (sign-off, extracted); revised outline, detailed route before the routed repair: setup -78.8 ps, hold -40.2 ps at FF (sign-off, extracted) | P15e, Q5n | open |
-| accumulator loop slack, all 8 instances | at least 0 | setup +96.9 ps at SS, hold +103.3 ps at SS and +46.8 ps at FF in every instance (flat timing, `doc/loop_slack.rst`); boundary hold at FF -17.0 ps from tile7 into the top before the routed repair, +62.9 ps or more across every other boundary | Q5n | met (loop); boundary hold open |
+| clock, top | as above | setup -9.4 ps at SS on 2 endpoints; hold -1.5 ps at SS on 1, +5.6 ps at TT, +0.6 ps at FF (sign-off, extracted) | Q6 | open |
+| slew and capacitance | the kit's limits (320 ps, each pin's capacitance) | tile met; top 45 pins over the slew limit (worst 770 ps) and 7 over capacitance (worst 39.9 fF) at SS | T9, Q6 | tile met, top open |
+| accumulator loop slack, all 8 instances | at least 0 | setup +96.9 ps at SS, hold +103.3 ps at SS and +46.8 ps at FF in every instance (flat timing, `doc/loop_slack.rst`); boundary hold +4.7 ps at FF from tile7 into the top, +58.4 ps or more across every other boundary | Q6 | met |
 | throughput | at most 3,600 cycles per chunk | 3,452 (bench `workload`); with the other 31 engines' packets on the ring 4,156 (new tables, heads of 20 chunks) and 4,178 (stored table, heads of 2 chunks) | bench, `make ring-load` | met alone; open on a loaded ring |
-| outline | top at most 170,000 um2, tile at most 6,600 um2 | tile 6,533.7 um2 (sign-off); top 166,464 um2, detailed-routed, sign-off's goal check passes on Q5n; the signed configuration's last run is 249,856 um2 (P15e) | T9, Q5n, P15e | tile met; top open until signed off |
+| outline | top at most 170,000 um2, tile at most 6,600 um2 | tile 6,533.7 um2, top 166,464 um2 (sign-off's goal check) | T9, Q6 | met |
 | tile cells | 26,000 planned (limit 52,000 at synthesis) | 26,642 at synthesis | T9 | met |
-| top cells | restated as about 48,000 (limit 96,000 at synthesis) | 50,577 at synthesis, 47,588 by sign-off's count | P15e (sign-off's size check) | met |
-| SLVT share | at most 32% at each level | tile 13.1%, top 7.4% (final netlists, `scripts/vt_share.py`; the top before the routed repair) | T9, Q5n | met |
+| top cells | restated as about 48,000 (limit 96,000 at synthesis) | 50,577 at synthesis, 47,588 by sign-off's count | Q6 (sign-off's size check) | met |
+| SLVT share | at most 32% at each level | tile 13.1%, top 5.5% (final netlists, `scripts/vt_share.py`) | T9, Q6 | met |
 | tile utilization | 58% at the start | 57.6% (synthesized cells over the core), 72% placed and routed | T9 | met |
 | top utilization | 52% of the area that SRAMs and halos leave free | 51.4% placed (specification's definition, `scripts/check_floorplan.py`); the first outline 30.7% | Q1, P15 | met at placement |
 | channels between tiles | at most 10 um | 5.184 um | Q1 | met |
-| adjacent tile clock skew | at most 10 ps at every corner | 1.9 ps at SS, 1.1 ps at FF, 1.5 ps at TT (clock report, sign-off's SPEF) | Q5n | met |
-| same operand latency in every tile | identical | 2 cycles in all 8 tiles of the routed top's netlist on 128 operands (`make operand-latency-top`), and in the synthesized, placed and routed tile netlists | Q5n, T9 | met |
-| scan chains | every chain shifts | tile 4 chains, top 41 chains, both routed | P15, `scripts/scan_shift.py` | met |
+| adjacent tile clock skew | at most 10 ps at every corner | 2.6 ps at SS, 1.2 ps at FF, 1.6 ps at TT (clock report, sign-off's SPEF); the same report finds 176 clock tree pins over 60 ps of slew at TT | Q6 | skew met; tree slew open |
+| same operand latency in every tile | identical | 2 cycles in all 8 tiles of the routed top's netlist on 128 operands (`make operand-latency-top`), and in the synthesized, placed and routed tile netlists | Q6, T9 | met |
+| scan chains | every chain shifts | tile 4 chains, top 41 chains (51,595 scan flops), both routed | Q6, `scripts/scan_shift.py` | met |
 | testbench | passes on RTL, coverage 90%, mutants | 12 of 12 runs, 100% lines and branches, mutants pass at both levels | sign-off | met |
-| IR drop | 1.0% tile, 2.0% top, SRAMs at 3 mW (estimate) | tile 0.61%; top 1.20% VDD, 1.22% VSS (revised outline, before the routed repair) | T9, Q5n | met |
+| IR drop | 1.0% tile, 2.0% top, SRAMs at 3 mW (estimate) | tile 0.61%; top 1.07% (sign-off, static) | T9, Q6 | met |
 
 What is in the repository
 -------------------------
@@ -89,7 +86,7 @@ tile, holds it to the floorplan and scan targets, runs `signoff run --early` on 
 runs the operand-latency, threshold-voltage and scan-data checks and the self-tests of the
 project's checks. `make signoff` rebuilds both levels from committed files into `build/`, to GDS
 with their ECO stages (at the top the routed repair, whose detailed route starts from the first
-route's wires, then the threshold swaps), builds the hand-off views of each level (`make handoff`: GDS, LEF, Liberty at three corners,
+route's wires, then the threshold swaps, then the electrical repair with its own route and swaps), builds the hand-off views of each level (`make handoff`: GDS, LEF, Liberty at three corners,
 netlist, SPEF and SDC by mode, into `build/handoff/`) ahead of its `signoff run`, which holds the
 committed pin order in `signoff/pins/` equal to the built one, runs the project's checks on the
 routed netlists (flat timing, scan shift, clock report, four-state, operand latency, threshold
