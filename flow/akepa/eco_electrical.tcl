@@ -1,7 +1,7 @@
 # Electrical repair of the routed and repaired top. The drivers of nets with a pin over the slew
 # or capacitance limit, read over the extracted wires, are sized up within their family, the
 # smallest size that clears the net. The routed repair reads the cells that it adds without wire,
-# so it can leave a small buffer on a long net: on Q6 it split seven nets across the tile row with
+# so it can leave a small buffer on a long net: on Q6 it split eight nets across the tile row with
 # HB1xp67, which drove up to 40 fF at sign-off. Reads 5_route.odb and the extraction of
 # flow/eco_extract.tcl, and writes 5_6_eco.odb for flow/eco_droute.tcl.
 source [file join [file dirname [info script]] .. eco_load.tcl]
@@ -95,7 +95,6 @@ foreach pin $pins {
 # routed again after the cell grows.
 set_max_transition [expr {0.9 * $::env(ECO_SLEW_LIMIT)}] [current_design]
 set sized 0
-set widened {}
 foreach name [lsort -unique $drivers] {
   set inst [get_cells $name]
   set original [get_property [get_lib_cells -of_objects $inst] name]
@@ -122,12 +121,13 @@ foreach name [lsort -unique $drivers] {
     replace_cell $inst [lindex [get_lib_cells */$fallback] 0]
     set fixed 1
   }
-  # A net that no size clears is limited by its own wire, and keeps its driver. It is routed again
-  # at twice the width: on Q6 one net across the tile row ran 104 um of M3 in a channel, and its
-  # load read 345 ps with any size of its driver up to BUFx24.
+  # A net that no size clears is limited by its own wire, keeps its driver and is reported. On Q6
+  # one net across the tile row ran 104 um of M3 in a channel, and its load read 345 ps with any
+  # size of its driver up to BUFx24. Routed again at twice the width (Q7), it met the slew limit,
+  # but sign-off's deck bars a wire of an even multiple of the minimum width on every layer, and
+  # the wide wire bent on M5 and broke the RECTONLY rule where it met narrow shapes.
   if {!$fixed} {
     replace_cell $inst [lindex [get_lib_cells */$original] 0]
-    lappend widened [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]]
   }
   set now [get_property [get_lib_cells -of_objects $inst] name]
   if {$now ne $original} {
@@ -153,14 +153,6 @@ set ends [hold_ends $hold_margin]
 set added [hold_in_front $ends $hold_margin $::env(ECO_SETUP_MARGIN) eco_hold_last]
 utl::info FLW 1007 "eco electrical: $added hold cells in front of [llength $ends] endpoints under $hold_margin ps"
 
-if {[llength $widened] > 0} {
-  create_ndr -name eco_wide -width *2
-  foreach net $widened {
-    assign_ndr -ndr eco_wide -net $net
-  }
-  utl::info FLW 1006 "eco electrical: [llength $widened] nets routed again at twice the width: $widened"
-}
-
-# only the resized cells move; their nets, and the widened ones, lose their wires and are guided again
-eco_release "eco electrical" $widened
+# only the resized and new cells move; their nets lose their wires and are guided again
+eco_release "eco electrical"
 orfs_write_db $::env(RESULTS_DIR)/5_6_eco.odb

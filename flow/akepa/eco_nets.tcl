@@ -45,8 +45,7 @@ proc eco_snapshot {} {
   global_route -start_incremental
 }
 
-# released names nets that lose their wires though no cell on them changed
-proc eco_release {label {released {}}} {
+proc eco_release {label} {
   set block [ord::get_db_block]
   set routed $::eco_routed
 
@@ -102,9 +101,6 @@ proc eco_release {label {released {}}} {
     if {![dict exists $::eco_pins_before $name] || [dict get $::eco_pins_before $name] ne [eco_pin_key $net]} {
       dict set dirty $name 1
     }
-  }
-  foreach name $released {
-    dict set dirty $name 1
   }
   foreach name [dict keys $dirty] {
     set net [$block findNet $name]
