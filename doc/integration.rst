@@ -108,7 +108,7 @@ across them every 10.8 um. The chip's grid connects on M9. The static IR drop bu
 rail, shared as 1.0% inside a tile and 2.0% in the top, with each SRAM taken at 3 mW, an estimate,
 because the SRAM model has no power view. The chip's own drop down to the block's M9 is not in
 that budget. Sign-off's static analysis, with every SRAM at 3 mW and so an estimate, reads 0.61%
-in the tile (run T9) and 0.94% on VDD and 1.07% on VSS in the top at this outline (run Q6).
+in the tile (run T9) and 0.94% on VDD and 1.07% on VSS in the top at this outline (runs Q6 and Q7).
 
 Sign-off's power figure for the top is 258.8 mW at the typical corner (run Q6), with the activity
 of the testbench's sustained workload run (``test=workload``, clk at 892 ps, ring clock at 20 ns):
@@ -129,9 +129,9 @@ What is not signed off
 ----------------------
 
 The tile is signed off at its final shape (run T9), also under sign-off's release bars. The top at
-the outline above was routed, repaired and signed as run Q6, which missed setup by 9.4 ps at SS on
-two ``e_ready`` paths, hold by 1.5 ps at SS on one register pair, and the slew and capacitance
-limits on 45 pins behind 12 drivers; the sign-off ECO that addresses them (run Q7) has not been
-signed, so the top is not signed off. The clock report finds 176 clock tree pins over 60 ps of
-slew at the typical corner, inside the tree where sign-off does not judge slew. Every open item
-stands in ``signoff/pending`` with its figure.
+the outline above was routed, repaired and signed as run Q6, then taken through the sign-off ECO
+and signed as run Q7, which meets setup, hold, slew and capacitance at every corner but fails
+routing and drc on one net across the tile row that the ECO had routed at twice the minimum width,
+which the kit's rules bar. The top is therefore not signed off. The clock report finds 175 clock
+tree pins over 60 ps of slew at the typical corner, inside the tree where sign-off does not judge
+slew. Every open item stands in ``signoff/pending`` with its figure.

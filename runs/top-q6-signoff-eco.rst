@@ -120,8 +120,57 @@ min at 8 threads (1,837, 990 and 918 violations)::
 
 Every detailed route of the repair stages now releases the listed pin. Started again from the
 same repaired database at 14 threads (the flow pins 8; the machine had nothing else to run), the
-route counted 1,862, 1,005, 925 and 45 violations after its first four passes and 18 from its
-ninth, where it still was at the time of this record.
+route counted 1,862, 1,005, 925 and 45 violations after its first four passes, 18 from its
+ninth and 6 at its 64th and last, after 2 h 30 min (peak 27.0 GB). All six are on the widened
+net::
+
+    violation type: Rect Only
+        srcs: net:net20383
+        bbox = (240.2400, 46.6450) - (240.2640, 46.6720) on Layer M5
+
+The swaps that follow, with the constraints read afresh, found setup at -7.4 ps and took it to
++5.1 ps with 2 swaps; hold was +1.1 ps, so they left it.
+
+Sign-off of Q7
+--------------
+
+Q7 was finished, copied into ``base`` (its pin order is Q6's, unchanged) and signed with
+``--record`` at commit 10fe1cd::
+
+    FAIL  routing      5 of 6 items passed, 1922 s
+            fail rules/Rect_Only/M5: 6 in .../routing/violations.txt: net20383 at 240.246 46.660 um, ...
+    FAIL  drc          3 of 7 items passed, 2250 s
+            fail rule/M4.W.3: 2 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+            fail rule/M5.AUX.3: 2 of 'M5 may not bend' at (240.24, 46.65) in akepa, (240.26, 46.65) in akepa ...
+            fail rule/M5.W.3: 4 of 'M5 horizontal width may not be an even integer multiple of its minimum width' ...
+            fail rule/M7.W.3: 2 of 'M7 horizontal width may not be an even integer multiple of its minimum width' ...
+    SIGNOFF FAIL akepa (not signed off): 26 passed; failed: routing, drc, slack, electrical
+
+Slack and electrical failed only on their pending rows, under which nothing failed any more, so
+those rows were removed:
+
+========================= ============================ ============================
+check                     Q7                           Q6
+========================= ============================ ============================
+setup (SS)                +3.6 ps                      -9.4 ps, 2 endpoints
+hold (FF / SS / TT)       +0.4 / +4.3 / +7.8 ps        +0.6 / -1.5 / +5.6 ps
+slew and capacitance      met                          45 and 7 pins at SS
+router markers            6, on net20383               0
+drc                       10 markers, on net20383      met
+lvs, IR drop, clocks      met, 1.07%, met              met, 1.07%, met
+========================= ============================ ============================
+
+Every routing and drc marker lies on the one net that was routed at twice the minimum width. The
+kit's deck bars a width that is an even multiple of the minimum on every routing layer, and every
+routing layer carries the RECTONLY rule, so widening a wire is not a fix on this kit. The
+electrical repair no longer widens a net; a net that no driver size clears keeps its driver and is
+reported, which leaves net20383's 345 ps at the load open until that net is routed on an upper
+layer. That change has not been run.
+
+Project checks on Q7, with sign-off's SPEF: flat timing passes (loop setup +96.9 ps at SS, loop
+hold +46.8 ps at FF in all eight instances, tile7 into the top +5.3 ps at FF), the SLVT share
+passes, and the clock report fails on tree slew as on Q6 (175 pins over 60 ps at TT, adjacent
+tiles within 3.3 ps at SS).
 
 A trial of sizing the clock tree's drivers the same way (not committed) found 450 tree pins over
 58 ps at SS. Moving each ``ICGx1`` gate up to ``ICGx2`` to ``ICGx5`` brought its loads from 65 to
