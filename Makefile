@@ -171,7 +171,7 @@ signoff-top: final-top signoff-tile
 
 signoff-checks: signoff-top
 	$(MAKE) --no-print-directory -k flat-timing scan-shift-tile scan-shift-top clock-report \
-	  four-state-final operand-latency-top vt-share layout-checks-selftest row-crossings \
+	  four-state-final operand-latency-top vt-share-final layout-checks-selftest row-crossings \
 	  ring-load pin-order-check pin-order-selftest SCAN_SHIFT_STAGE=final \
 	  CLOCK_ODB=build/flow/akepa/results/asap7/akepa/base/6_final.odb \
 	  CLOCK_SPEF=build/signoff/akepa/parasitics/{kit}.spef \

@@ -167,10 +167,13 @@ electrical repair no longer widens a net; a net that no driver size clears keeps
 reported, which leaves net20383's 345 ps at the load open until that net is routed on an upper
 layer. That change has not been run.
 
-Project checks on Q7, with sign-off's SPEF: flat timing passes (loop setup +96.9 ps at SS, loop
-hold +46.8 ps at FF in all eight instances, tile7 into the top +5.3 ps at FF), the SLVT share
-passes, and the clock report fails on tree slew as on Q6 (175 pins over 60 ps at TT, adjacent
-tiles within 3.3 ps at SS).
+Project checks on Q7, with sign-off's SPEF where they time: flat timing passes (loop setup +96.9
+ps at SS, loop hold +46.8 ps at FF in all eight instances, tile7 into the top +5.3 ps at FF), scan
+shift through all 41 chains (51,595 scan flops), the four-state check and operand latency (2 cycles
+in every tile) pass, the SLVT share of the final databases is 7.5% of 73,732 cells (tile 13.1%),
+and the clock report fails on tree slew as on Q6 (175 pins over 60 ps at TT, adjacent tiles within
+3.3 ps at SS). The threshold share in ``make signoff`` read the placed databases; it now reads the
+final ones (``make vt-share-final``).
 
 A trial of sizing the clock tree's drivers the same way (not committed) found 450 tree pins over
 58 ps at SS. Moving each ``ICGx1`` gate up to ``ICGx2`` to ``ICGx5`` brought its loads from 65 to

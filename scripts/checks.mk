@@ -1,6 +1,6 @@
 # project checks beside sign-off
 .PHONY: scan-data-proof four-state four-state-netlist four-state-final operand-latency operand-latency-place
-.PHONY: operand-latency-final vt-share flat-timing checks-selftest
+.PHONY: operand-latency-final vt-share vt-share-final flat-timing checks-selftest
 
 scan-data-proof:
 	scripts/scan_data_proof.sh
@@ -33,6 +33,11 @@ operand-latency-top-selftest:
 
 vt-share:
 	python3 scripts/vt_share.py
+
+# the threshold flavors of both levels' final databases
+vt-share-final:
+	python3 scripts/vt_share.py build/flow/akepa_tile/results/asap7/akepa_tile/base/6_final.odb \
+	  build/flow/akepa/results/asap7/akepa/base/6_final.odb
 
 .PHONY: scan-shift-tile scan-shift-top
 SCAN_SHIFT_STAGE ?= place

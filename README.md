@@ -46,7 +46,7 @@ Targets and results
 | outline | top at most 170,000 um2, tile at most 6,600 um2 | tile 6,533.7 um2, top 166,464 um2 (sign-off's goal check) | T9, Q7 | met |
 | tile cells | 26,000 planned (limit 52,000 at synthesis) | 26,642 at synthesis | T9 | met |
 | top cells | restated as about 48,000 (limit 96,000 at synthesis) | 50,577 at synthesis, 47,588 by sign-off's count | Q6 (sign-off's size check) | met |
-| SLVT share | at most 32% at each level | tile 13.1%, top 5.5% (final netlists, `scripts/vt_share.py`) | T9, Q6 | met |
+| SLVT share | at most 32% at each level | tile 13.1% of 31,830 cells, top 7.5% of 73,732 (final databases, `make vt-share-final`) | T9, Q7 | met |
 | tile utilization | 58% at the start | 57.6% (synthesized cells over the core), 72% placed and routed | T9 | met |
 | top utilization | 52% of the area that SRAMs and halos leave free | 51.4% placed (specification's definition, `scripts/check_floorplan.py`); the first outline 30.7% | Q1, P15 | met at placement |
 | channels between tiles | at most 10 um | 5.184 um | Q1 | met |
