@@ -2,7 +2,8 @@
 # or capacitance limit, read over the extracted wires, are sized up within their family, the
 # smallest size that clears the net. The routed repair reads the cells that it adds without wire,
 # so it can leave a small buffer on a long net: on Q6 it split eight nets across the tile row with
-# HB1xp67, which drove up to 40 fF at sign-off. Reads 5_route.odb and the extraction of
+# HB1xp67, which drove up to 40 fF at sign-off. A net that no size clears is routed again on the
+# highest two layers. Reads 5_route.odb and the extraction of
 # flow/eco_extract.tcl, and writes 5_6_eco.odb for flow/eco_droute.tcl.
 source [file join [file dirname [info script]] .. eco_load.tcl]
 eco_read_routed 5_route.odb
@@ -95,6 +96,7 @@ foreach pin $pins {
 # routed again after the cell grows.
 set_max_transition [expr {0.9 * $::env(ECO_SLEW_LIMIT)}] [current_design]
 set sized 0
+set wire_limited {}
 foreach name [lsort -unique $drivers] {
   set inst [get_cells $name]
   set original [get_property [get_lib_cells -of_objects $inst] name]
@@ -121,13 +123,15 @@ foreach name [lsort -unique $drivers] {
     replace_cell $inst [lindex [get_lib_cells */$fallback] 0]
     set fixed 1
   }
-  # A net that no size clears is limited by its own wire, keeps its driver and is reported. On Q6
-  # one net across the tile row ran 104 um of M3 in a channel, and its load read 345 ps with any
-  # size of its driver up to BUFx24. Routed again at twice the width (Q7), it met the slew limit,
-  # but sign-off's deck bars a wire of an even multiple of the minimum width on every layer, and
-  # the wide wire bent on M5 and broke the RECTONLY rule where it met narrow shapes.
+  # A net that no size clears is limited by its own wire. It keeps its driver and is routed again
+  # on the two highest layers (eco_guide_upper). On Q6 one net across the tile row ran 104 um of
+  # M3 in a channel, and its load read 345 ps with any size of its driver up to BUFx24. Routed
+  # again at twice the width (Q7), it met the slew limit, but sign-off's deck bars a wire of an
+  # even multiple of the minimum width on every layer, and the wide wire bent on M5 and broke the
+  # RECTONLY rule where it met narrow shapes.
   if {!$fixed} {
     replace_cell $inst [lindex [get_lib_cells */$original] 0]
+    lappend wire_limited [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]]
   }
   set now [get_property [get_lib_cells -of_objects $inst] name]
   if {$now ne $original} {
@@ -155,4 +159,16 @@ utl::info FLW 1007 "eco electrical: $added hold cells in front of [llength $ends
 
 # only the resized and new cells move; their nets lose their wires and are guided again
 eco_release "eco electrical"
+
+# the nets that their own wire limits are guided over the highest two layers
+set upper {}
+foreach name [lsort -unique $wire_limited] {
+  set pins [eco_guide_upper $name]
+  if {$pins == 0} {
+    utl::warn FLW 1009 "eco electrical: $name has a port or no single driver; its wires are kept"
+    continue
+  }
+  lappend upper "$name ($pins pins)"
+}
+utl::info FLW 1006 "eco electrical: [llength $upper] nets guided again on $::env(MAX_ROUTING_LAYER) and the layer below: $upper"
 orfs_write_db $::env(RESULTS_DIR)/5_6_eco.odb

@@ -127,3 +127,106 @@ proc eco_release {label} {
     $label [llength $changed] $moved $removed [dict size $dirty] $rerouted]
 }
 set ::eco_nets_dir [file dirname [info script]]
+
+# The gcell of the global route's grid that holds coordinate v, as its low and high edge.
+proc eco_gcell_span {grid v edge} {
+  set i [lsearch -sorted -integer -bisect $grid $v]
+  if {$i < 0} { set i 0 }
+  set lo [lindex $grid $i]
+  set hi [expr {$i + 1 < [llength $grid] ? [lindex $grid [expr {$i + 1}]] : $edge}]
+  return [list $lo $hi]
+}
+
+# Guides a net anew on the two highest routing layers: a stack from each pin's own layer up to
+# the highest, a trunk on the horizontal one along the driver's gcell row, and a drop on the
+# vertical one from that row to each load. The net loses its wires and the detailed router takes
+# it from these guides. Meant for a net whose slew its own wire sets: on the top, one net ran
+# 104 um of M3 in the channel between two tiles and read 345 ps at its load with any driver,
+# where M7 straight over the tile (open there between the tile's straps) has about a third of
+# M3's resistance per micron. Returns the number of pins guided, or 0 where the net has a port
+# or not exactly one driver, which is left as it is.
+proc eco_guide_upper {name} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { return 0 }
+  set top [$tech findLayer $::env(MAX_ROUTING_LAYER)]
+  set below [$tech findRoutingLayer [expr {[$top getRoutingLevel] - 1}]]
+  if {[$top getDirection] eq "VERTICAL" && [$below getDirection] eq "HORIZONTAL"} {
+    set vertical $top
+    set horizontal $below
+  } elseif {[$top getDirection] eq "HORIZONTAL" && [$below getDirection] eq "VERTICAL"} {
+    set vertical $below
+    set horizontal $top
+  } else {
+    utl::error FLW 1008 "eco guides: [$top getName] and [$below getName] do not cross"
+  }
+  set grid [$block getGCellGrid]
+  set gx [$grid getGridX]
+  set gy [$grid getGridY]
+  set die [$block getDieArea]
+
+  # each pin's gcell and lowest layer; the driver first
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set level 99
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          set level [expr {min($level, [$layer getRoutingLevel])}]
+        }
+      }
+    }
+    set pin [list [eco_gcell_span $gx $x [$die xMax]] [eco_gcell_span $gy $y [$die yMax]] $level]
+    if {[$iterm isOutputSignal]} {
+      lappend driver $pin
+    } else {
+      lappend loads $pin
+    }
+  }
+  if {[llength $driver] != 1 || [llength $loads] == 0} { return 0 }
+  set driver [lindex $driver 0]
+
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set top_level [$top getRoutingLevel]
+  set guide {apply {{net layer via box} {
+    odb::dbGuide_create $net $layer $via [odb::new_Rect {*}$box] 0
+  }}}
+
+  # the stack over each pin, from its own layer to the highest
+  foreach pin [concat [list $driver] $loads] {
+    lassign $pin cx cy level
+    set box [list [lindex $cx 0] [lindex $cy 0] [lindex $cx 1] [lindex $cy 1]]
+    for {set l $level} {$l < $top_level} {incr l} {
+      set g [{*}$guide $net [$tech findRoutingLayer $l] [$tech findRoutingLayer [expr {$l + 1}]] $box]
+      if {$l == $level} { $g setIsConnectedToTerm 1 }
+    }
+    {*}$guide $net $top $top $box
+  }
+
+  # the horizontal trunk along the driver's row, and a vertical drop to each load
+  lassign $driver dx dy
+  set xs [list {*}$dx]
+  foreach pin $loads {
+    lassign $pin cx cy
+    lappend xs {*}$cx
+    set y0 [expr {min([lindex $cy 0], [lindex $dy 0])}]
+    set y1 [expr {max([lindex $cy 1], [lindex $dy 1])}]
+    {*}$guide $net $vertical $vertical [list [lindex $cx 0] $y0 [lindex $cx 1] $y1]
+    {*}$guide $net $horizontal $vertical [list [lindex $cx 0] [lindex $dy 0] [lindex $cx 1] [lindex $dy 1]]
+  }
+  {*}$guide $net $horizontal $horizontal \
+    [list [tcl::mathfunc::min {*}$xs] [lindex $dy 0] [tcl::mathfunc::max {*}$xs] [lindex $dy 1]]
+  return [expr {1 + [llength $loads]}]
+}
