@@ -5,14 +5,14 @@ akepa,core_area_um2,164142
 akepa,die_area_um2,166464
 akepa,excepted_endpoints,21105
 akepa,exceptions,21
-akepa,hold_slack_ns,0.000368
+akepa,hold_slack_ns,0.000357
 akepa,max_delays_ns,30.8928
 akepa,period_ns,0.8928
-akepa,power_mw,258.785
-akepa,setup_slack_ns,0.00356
+akepa,power_mw,258.784
+akepa,setup_slack_ns,0.004519
 akepa,synth_cells,50577
 akepa,timed_endpoints,64892
-akepa,wire_length_um,1.18696e+06
+akepa,wire_length_um,1.18686e+06
 akepa_tile,bench_cycles_per_chunk,3452
 akepa_tile,cell_area_um2,4452.85
 akepa_tile,core_area_um2,6177.14
