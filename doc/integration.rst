@@ -19,8 +19,8 @@ database. They are not kept in the repository.
 view            contents
 =============== ===================================================================================
 GDS             the merged layout; the SRAM cells are empty, because the SRAM model has no layout
-LEF             abstract: pins, supply straps and obstructions (every layer to M6 is blocked over
-                the tile; the tile leaves M7 open between its straps)
+LEF             abstract: pins, supply straps and obstructions (the tile's blocks every layer to M6
+                and leaves M7 open between its straps; the top's blocks M1 to M9 over its outline)
 Liberty         slow (SS, 0.63 V, 100 C), typical and fast corners, each written in a session of its
                 own
 netlist         the final Verilog netlist
@@ -47,7 +47,7 @@ the same heights connects by straight M4 wires, without touching the block's pin
 meets its ``data[k]`` at the same y, and so on. A neighbour placed at another height must move by a
 multiple of 0.048 um (the M4 pitch) to stay on track. The figures are those of the placed top
 (run Q3) and are the same in the pin order file written from the final database of run Q6
-(``signoff/pins/akepa.csv``).
+(``signoff/pins/akepa.csv``), which the final database of run Q8 reproduces.
 
 The pins are 0.2 um deep from the die edge and 0.024 um wide.
 
@@ -108,9 +108,9 @@ across them every 10.8 um. The chip's grid connects on M9. The static IR drop bu
 rail, shared as 1.0% inside a tile and 2.0% in the top, with each SRAM taken at 3 mW, an estimate,
 because the SRAM model has no power view. The chip's own drop down to the block's M9 is not in
 that budget. Sign-off's static analysis, with every SRAM at 3 mW and so an estimate, reads 0.61%
-in the tile (run T9) and 0.94% on VDD and 1.07% on VSS in the top at this outline (runs Q6 and Q7).
+in the tile (run T9) and 0.94% on VDD and 1.07% on VSS in the top at this outline (runs Q6 to Q8).
 
-Sign-off's power figure for the top is 258.8 mW at the typical corner (run Q6), with the activity
+Sign-off's power figure for the top is 258.8 mW at the typical corner (runs Q6 to Q8), with the activity
 of the testbench's sustained workload run (``test=workload``, clk at 892 ps, ring clock at 20 ns):
 222.8 mW in the macros (the eight tiles and the ten SRAMs at their 3 mW estimate), 51.9 mW
 internal, 15.0 mW switching and 1.4 mW leakage in the top's own cells, 13.6 mW of it in the clock
@@ -129,9 +129,15 @@ What is not signed off
 ----------------------
 
 The tile is signed off at its final shape (run T9), also under sign-off's release bars. The top at
-the outline above was routed, repaired and signed as run Q6, then taken through the sign-off ECO
-and signed as run Q7, which meets setup, hold, slew and capacitance at every corner but fails
-routing and drc on one net across the tile row that the ECO had routed at twice the minimum width,
-which the kit's rules bar. The top is therefore not signed off. The clock report finds 175 clock
-tree pins over 60 ps of slew at the typical corner, inside the tree where sign-off does not judge
-slew. Every open item stands in ``signoff/pending`` with its figure.
+the outline above is run Q8, which gives SIGNOFF PASS, also under the release bars. Q8 meets setup (+4.5 ps at SS) and hold (+0.36 ps at
+FF) with sign-off's extraction; the thinnest margin is hold at the fast corner on one direct
+register-to-register path in the west stream. One net of the top crosses tile2 on M7 between the
+tile's straps (net20383, 109.8 um), where the tile's abstract leaves M7 open. The block's own
+LEF obstructs every layer from M1 to M9 over its whole outline, so no chip-level wire passes over
+it.
+
+The project's own clock report finds 175 clock tree pins over 60 ps of slew at the typical
+corner, inside the tree where sign-off does not judge slew; every register clock pin meets
+sign-off's clock slew check. ``make signoff`` has not been run from a clean checkout, and its
+routed repair is not the one that built Q8 (Akepa-LAB release notes, How the signed databases
+were built). Every open item stands in ``signoff/pending`` with its figure.

@@ -25,4 +25,23 @@ tile's directed unit test) is not one of sign-off's items and did not stop the r
 akepa
 -----
 
-Not run. The top's last sign-off (run Q6) has open items, so its release run would fail.
+Run on the top's final database of run Q8 (``top-q8-signoff.rst``) at commit 202a887, with
+``-j 12`` and ``--out build/signoff/akepa_release``, on 2026-12-27, after the pending rows for
+routing and drc had been removed. It passed::
+
+    PASS  slack        36 of 36 items passed, 283 s
+    PASS  electrical   13 of 13 items passed, 272 s
+    PASS  lvs          7 of 7 items passed, 590 s
+    PASS  ir           2 of 2 items passed, 862 s
+    PASS  mutants      2 of 2 items passed, 1005 s
+    PASS  routing      6 of 6 items passed, 1083 s
+    PASS  drc          3 of 3 items passed, 1728 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_cycles_per_chunk=3452 synth_cells=50577 die_area_um2=1.6646e+05 core_area_um2=1.6414e+05 cell_area_um2=12457 wire_length_um=1.1869e+06 power_mw=258.78 period_ns=0.8928 setup_slack_ns=0.004519 hold_slack_ns=0.000357 timed_endpoints=64892 exceptions=21 excepted_endpoints=21105 max_delays_ns=30.893
+    SIGNOFF PASS akepa: 31 passed; not applicable: frozen, antenna, faults
+
+The record check compared the run's figures with the top's rows of ``runs/signoff.csv``, written
+by the ``--record`` run on the same database at commit c1bf2cb. The levels check read the tile's
+release run above. The project's rows in ``signoff/pending`` (the clock tree's internal slew, the
+ring load and the mutant survivors) are not sign-off's items and did not stop the release bars.

@@ -1,0 +1,119 @@
+Akepa-LAB release notes
+=======================
+
+Release 1.0
+-----------
+
+Release 1.0 is the state-recurrence engine ``akepa`` at 816 x 204 um with its eight hardened
+tiles ``akepa_tile`` (62.208 x 105.03 um) and ten 256x256 SRAMs, on ASAP7 at 1.12 GHz. The tile
+is run T9 and the top run Q8 (records in ``runs/``, the run table in ``runs/runs.rst``).
+
+What it contains
+~~~~~~~~~~~~~~~~
+
+================================ =================================================================
+part                             where
+================================ =================================================================
+RTL, frozen as of commit 0358cf2 ``rtl/``, one module per file
+reference model, case generator  ``model/``
+testbench, cases, unit tests     ``tb/``, ``tests/``
+constraints by mode              ``flow/akepa.func.sdc``, ``flow/akepa.shift.sdc`` and the tile's
+flow, floorplan, ECO stages      ``flow/``, ``designs/``, ``Makefile``
+sign-off configurations          ``signoff/akepa.toml``, ``signoff/akepa_tile.toml``
+pin order of each level          ``signoff/pins/akepa.csv``, ``signoff/pins/akepa_tile.csv``
+project checks                   ``scripts/`` (``doc/checks.rst``)
+documents                        specification, interface, integration notes, design review,
+                                 testbench, checks, these notes
+================================ =================================================================
+
+The hand-off views are not committed. ``make handoff`` builds them from the final databases into
+``build/handoff/<level>/``: GDS, LEF, Liberty at the slow, typical and fast corners (each written
+in a session of its own), netlist, SPEF and SDC by mode, and the pin order
+(Akepa-LAB integration notes, Views).
+
+Sign-off
+~~~~~~~~
+
+Both levels give SIGNOFF PASS under sign-off's release bars (``runs/release-runs.rst``): the
+tile on run T9 at commit 5d564b9, and the top on run Q8 at commit 202a887. The figures below were
+written by ``signoff run --record`` on the same databases, the top's at commit c1bf2cb, and the
+release runs compared their own with them.
+
+Figures
+~~~~~~~
+
+Sign-off's figures (``runs/signoff.csv``, written by ``signoff run --record``):
+
+=========================== ==================== ====================
+figure                      akepa_tile (T9)      akepa (Q8)
+=========================== ==================== ====================
+period                      0.8928 ns            0.8928 ns
+setup slack (SS)            +5.6 ps              +4.5 ps
+hold slack (worst corner)   +2.0 ps              +0.36 ps (FF)
+power (TT, workload run)    20.05 mW             258.8 mW
+die area                    6,533.7 um2          166,464 um2
+core area                   6,177.1 um2          164,142 um2
+cell area (own cells)       4,452.9 um2          12,457 um2
+cells at synthesis          26,642               50,577
+wire length                 163,090 um           1,186,860 um
+timed endpoints             18,732               64,892
+=========================== ==================== ====================
+
+The project's own targets and their measured values stand in the README's table, each with its
+run. At the top, for run Q8: static IR drop 1.07% (VSS) and 0.94% (VDD) against 2.0%, with every
+SRAM taken at 3 mW (an estimate). Flat timing across the hierarchy passes in all eight tile
+instances, with tile7 into the top the thinnest boundary (+5.3 ps of hold at FF,
+``doc/loop_slack.rst``). Adjacent tiles' clock pins lie within 2.2 ps, all 41 scan chains
+shift, no output is unknown after reset, every tile takes the same two cycles of operand latency
+in the routed netlist, and the SLVT share is 7.5% at the top and 13.1% in the tile.
+
+How the signed databases were built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` rebuilds both levels from committed files. It has not been run from a clean
+checkout for this release: its chain at the top (clock tree about 2.5 h, global route and repair,
+detailed route about 2.5 h, the routed repair's route about 2.2 h, the electrical repair's route
+about 1 h) takes about 12 to 15 hours on this machine and has not been run in one piece. The
+signed databases were built stage by stage instead, each stage from the committed scripts of its
+time:
+
+- the tile, run T9, through its flow and ECO with the scripts of commit 49b1f18;
+- the top up to global route, runs Q1 to Q6, with the scripts of commits 49b1f18 to 4d27f7b; its
+  detailed route and routed repair with those of commit 6208116, and the repair's second detailed
+  route with those of the commit after it;
+- the sign-off ECO on Q6's final database (extraction, electrical repair, its route and swaps),
+  run Q8, with those of commit c1bf2cb.
+
+The routed repair changed after Q6's repair ran (commit 47da325: the hold buffers are barred
+from ``repair_design``). A test of the changed repair on Q6's route needed 194 hold buffers for
+219 endpoints and touched 642 nets, against 1,036 in Q6's repair, but it was not routed or signed.
+A ``make signoff`` from a clean checkout therefore runs a different routed repair from the one in
+Q8, and its result is not known.
+
+Listed misses
+~~~~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with its figure:
+
+================================ ================================================================
+item                             figure
+================================ ================================================================
+``tile_clock_skew``              the clock report fails on the tree's internal slew: 175 of
+                                 24,377 clock tree pins over 60 ps at TT, worst 198.9 ps behind
+                                 the ``ICGx1`` gate ``_79533_``; the skew it measures is met
+``ring_load_32_engines``         with the other 31 engines' packets on the ring, 4,156 cycles per
+                                 chunk (heads of 20 chunks, new tables) and 4,178 (heads of 2
+                                 chunks, stored table) against 3,600
+``mutant_survivors``             sign-off's mutant runs count three survivors at the top and one
+                                 in the tile, within their bars (93% and 95% caught at the top);
+                                 each is settled outside sign-off's benches by a directed test or
+                                 a proof
+================================ ================================================================
+
+Not in that file:
+
+- ``make signoff`` has not been run from a clean checkout (How the signed databases were built).
+- Continuous integration took 1,524 s on its last landing, against its aim of 20 minutes.
+- The top-level testbench runs under Verilator. Icarus Verilog 13.0 compiles it, and its
+  simulator then stops with a segmentation fault at the start of the ``workload`` run, so the
+  bench has no Icarus run.
