@@ -36,8 +36,9 @@ Sign-off
 
 Both levels give SIGNOFF PASS under sign-off's release bars (``runs/release-runs.rst``): the
 tile on run T9 at commit 5d564b9, and the top on run Q8 at commit 202a887. The figures below were
-written by ``signoff run --record`` on the same databases, the top's at commit c1bf2cb, and the
-release runs compared their own with them.
+written by ``signoff run --record`` on the same databases, and the release runs compared their
+own with them. The top's record run at commit 5bf903d, after the release run, gives SIGNOFF PASS
+with the same figures.
 
 Figures
 ~~~~~~~

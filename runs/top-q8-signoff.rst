@@ -80,7 +80,10 @@ path at FF is ``west_end.stream.scale[2].clamped_weight[3]`` into
 path, with 0.36 ps to spare.
 
 The release run at commit 202a887 then gave SIGNOFF PASS under sign-off's release bars
-(``release-runs.rst``).
+(``release-runs.rst``), and a second ``--record`` run at commit 5bf903d gave the same figures::
+
+    PASS  drc          3 of 3 items passed, 2136 s
+    SIGNOFF PASS akepa: 30 passed; not applicable: frozen, antenna, faults, record
 
 Project checks on Q8
 --------------------

@@ -18,7 +18,8 @@ sign-off ECO, whose electrical repair now routes the one wire-limited net on M7 
 (`runs/top-q8-signoff.rst`). Q8 passes every check of sign-off: setup +4.5 ps at SS, hold +0.36 ps
 at FF, every slew and capacitance limit, routing, drc, lvs, static IR drop (1.07%) and the
 outline goal (166,464 um2). Its release run gives SIGNOFF PASS at commit 202a887, as the tile's
-does (`runs/release-runs.rst`). Release 1.0 is described in `doc/release_notes.rst`.
+does (`runs/release-runs.rst`), and `signoff run --record` gives SIGNOFF PASS at commit 5bf903d
+with the same figures. Release 1.0 is described in `doc/release_notes.rst`.
 
 **What is still open.** The requirements count the block as signed off once `make signoff` from a
 clean checkout gives SIGNOFF PASS at both levels and the project's scripts pass. That run has not
@@ -35,7 +36,8 @@ The figures below are from the runs named in `runs/runs.rst` and from sign-off's
 (`runs/signoff.csv`, written by `signoff run --record`). The tile's come from run T9 (commit
 49b1f18's flow); the top's from runs Q1 to Q8 (commits 49b1f18 to 4d27f7b up to global routing,
 d026c02 and 6208116 for the routed repair, c1bf2cb for the sign-off ECO), recorded by sign-off
-at commit c1bf2cb and released at commit 202a887. The project's checks on the routed netlists
+at commit c1bf2cb, released at commit 202a887 and recorded again, with SIGNOFF PASS, at commit
+5bf903d. The project's checks on the routed netlists
 ran on Q8 with the SPEF of sign-off's run at commit c1bf2cb.
 
 Targets and results
