@@ -71,14 +71,16 @@ in the routed netlist, and the SLVT share is 7.5% at the top and 13.1% in the ti
 How the signed databases were built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` rebuilds both levels from committed files. It has not been run from a clean
-checkout for this release: its chain at the top (clock tree about 2.5 h, global route and repair,
+``make signoff`` rebuilds both levels from committed files. It has not been run to its end from a
+clean checkout for this release: its chain at the top (clock tree about 2.5 h, global route and repair,
 detailed route about 2.5 h, the routed repair's route about 2.2 h, the electrical repair's route
 about 1 h) takes about 12 to 15 hours on this machine and has not been run in one piece. The
 signed databases were built stage by stage instead, each stage from the committed scripts of its
 time:
 
-- the tile, run T9, through its flow and ECO with the scripts of commit 49b1f18;
+- the tile, run T9, through its flow and ECO with the scripts of commit 49b1f18. The tile's part
+  of ``make signoff`` was then run in a fresh clone of commit 5bf903d with an empty build folder
+  and gave SIGNOFF PASS with exactly T9's figures (run T9c, ``runs/tile-t9-clean-rebuild.rst``);
 - the top up to global route, runs Q1 to Q6, with the scripts of commits 49b1f18 to 4d27f7b; its
   detailed route and routed repair with those of commit 6208116, and the repair's second detailed
   route with those of the commit after it;
@@ -113,7 +115,8 @@ item                             figure
 
 Not in that file:
 
-- ``make signoff`` has not been run from a clean checkout (How the signed databases were built).
+- ``make signoff`` has not been run to its end from a clean checkout; only its tile part has (How
+  the signed databases were built).
 - Continuous integration took 1,524 s on its last landing, against its aim of 20 minutes.
 - The top-level testbench runs under Verilator. Icarus Verilog 13.0 compiles it, and its
   simulator then stops with a segmentation fault at the start of the ``workload`` run, so the
