@@ -95,6 +95,20 @@ Run on Q8's final database, with the SPEF of sign-off's run at commit c1bf2cb wh
 - scan shift through all 41 chains (51,595 scan flops), the four-state check, operand latency
   (2 cycles in every tile) and the SLVT share (7.5% of 73,732 cells, tile 13.1%) pass, and the
   pin order equals the committed file;
+- operand latency in the routed top's netlist with the routed tile's (``make operand-latency-top``)::
+
+      tile  latency (cycles)  operands seen  data mismatches
+         0  2                           128                0
+         1  2                           128                0
+         2  2                           128                0
+         3  2                           128                0
+         4  2                           128                0
+         5  2                           128                0
+         6  2                           128                0
+         7  2                           128                0
+      tile 0 op_in to tile 7 op_out: 16 cycles
+      PASS operand_latency: every tile takes 2 cycles on 128 operands (top netlist)
+
 - the clock report fails on the tree's internal slew as on Q7 (175 of 24,377 pins over 60 ps at
   TT, worst 198.9 ps at ``clkbuf_0__44102_/A``); adjacent tiles' clock pins lie within 2.2 ps at
   SS, 1.0 ps at FF and 1.4 ps at TT;
