@@ -72,9 +72,9 @@ How the signed databases were built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` rebuilds both levels from committed files. It has not been run to its end from a
-clean checkout for this release: its chain at the top (clock tree about 2.5 h, global route and repair,
-detailed route about 2.5 h, the routed repair's route about 2.2 h, the electrical repair's route
-about 1 h) takes about 12 to 15 hours on this machine and has not been run in one piece. The
+clean checkout for this release. By the stage times of runs Q5 to Q8 at 8 threads, the top takes
+about 8 hours: up to global route under an hour, then the detailed route (2 h 33 min), the routed
+repair's route (2 h 09 min), the electrical repair's route (50 min), the finish and sign-off. The
 signed databases were built stage by stage instead, each stage from the committed scripts of its
 time:
 
