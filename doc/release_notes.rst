@@ -91,7 +91,9 @@ The routed repair changed after Q6's repair ran (commit 47da325: the hold buffer
 from ``repair_design``). A test of the changed repair on Q6's route needed 194 hold buffers for
 219 endpoints and touched 642 nets, against 1,036 in Q6's repair, but it was not routed or signed.
 A ``make signoff`` from a clean checkout therefore runs a different routed repair from the one in
-Q8, and its result is not known.
+Q8, and its result is not known. Started in a fresh clone of commit 5bf903d, it reproduced every
+stage of Q5 and Q6 exactly up to global route (``runs/tile-t9-clean-rebuild.rst``); its later
+stages have not been run.
 
 Listed misses
 ~~~~~~~~~~~~~

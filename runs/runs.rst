@@ -88,6 +88,7 @@ Q7    akepa      GDS, sign-off run       +3.6 (2)   0 (2)        +0.4   0       
 Q8    akepa      ECO route, swaps        +5.4 (7)   n/m          +1.1   n/m      0     n/m      n/m          ``top-q8-signoff.rst``
 Q8    akepa      GDS, SIGNOFF PASS       +4.5 (2)   0 (2)        +0.4   0        0     73,732   12,457 um2   ``top-q8-signoff.rst``
 T9c   akepa_tile GDS, SIGNOFF PASS       +5.6 (2)   0 (2)        +2.0   0        0     n/m      4,453 um2    ``tile-t9-clean-rebuild.rst``
+Q6c   akepa      global route            +12.1 (4)  0 (4)        -18.6  0        n/m   n/m      n/m          ``tile-t9-clean-rebuild.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a

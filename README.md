@@ -23,10 +23,10 @@ with the same figures. Release 1.0 is described in `doc/release_notes.rst`.
 
 **What is still open.** The block counts as signed off once `make signoff` from a clean checkout
 gives SIGNOFF PASS at both levels and the project's scripts pass. Its tile part has been run in a
-fresh clone and reproduced T9's sign-off figures exactly (`runs/tile-t9-clean-rebuild.rst`). The
-top's part (about 8 hours, most of it in three detailed routes) has not been run to its end, and
-the routed repair changed after Q6's ran, so a clean rebuild runs a different repair from the one
-in Q8. Two of the project's scripts fail on Q8, each on a listed item: the clock report on the
+fresh clone and reproduced T9's sign-off figures exactly. The top's part (about 8 hours, most of
+it in three detailed routes) reproduced Q5 and Q6 exactly up to global route in the same clone
+(`runs/tile-t9-clean-rebuild.rst`), but has not been run to its end, and the routed repair
+changed after Q6's ran, so a clean rebuild runs a different repair from the one in Q8. Two of the project's scripts fail on Q8, each on a listed item: the clock report on the
 tree's internal slew, and the ring-load run across 32 engines. These and sign-off's count of
 mutant survivors stand in `signoff/pending` with their figures.
 
