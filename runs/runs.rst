@@ -105,9 +105,12 @@ C6    akepa      global route            +2.4 (4)   0 (4)        -6.7   0       
 T10   akepa_tile GDS, SIGNOFF PASS       +5.6 (2)   0 (2)        +2.0   0        0     n/m      4,453 um2    ``top-q10-mended-rtl.rst``
 Q10   akepa      detailed placement, DPL n/m        n/m          n/m    n/m      n/m   54,441   n/m          ``top-q10-mended-rtl.rst``
 Q10   akepa      global route            n/m        n/m          n/m    0        n/m   n/m      n/m          ``top-q10-mended-rtl.rst``
-Q10   akepa      detailed route          n/m        n/m          n/m    0        0     n/m      n/m          ``top-q10-mended-rtl.rst``
+Q10   akepa      detailed route          -109.2 (7) n/m          -49.2  0        0     n/m      n/m          ``top-q10-mended-rtl.rst``
 Q10   akepa      routed repair           +1.5 (6)   n/m          -9.3   n/m      n/m   n/m      n/m          ``top-q10-mended-rtl.rst``
 Q10   akepa      repair route, DRT-1231  n/m        n/m          n/m    n/m      n/m   n/m      n/m          ``top-q10-mended-rtl.rst``
+Q10   akepa      repair route, swaps     -74.5 (7)  n/m          -44.9  n/m      0     n/m      n/m          ``top-q10-mended-rtl.rst``
+Q10   akepa      electrical repair, stop n/m        n/m          n/m    n/m      n/m   n/m      n/m          ``top-q10-mended-rtl.rst``
+Q10b  akepa      routed repair           -26.7 (6)  n/m          -20.9  n/m      n/m   n/m      n/m          ``top-q10-mended-rtl.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a

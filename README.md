@@ -26,12 +26,15 @@ drops and refuses a write that it holds while it sees the core in reset, which i
 after the reset, and the west stream's ready counts the beat that moves in the current cycle, so a
 source valid on every other cycle no longer hangs the block at the last beat of a head. The
 testbench's reset_sweep and west_stall runs fail on the RTL before that commit and pass on it. The
-mended RTL has a signed tile (run T10, T9's figures) but no signed top: run Q10 routed it cleanly,
-its routed repair left hold 9.3 ps short at FF, and its repair route stopped twice with DRT-1231
-(a pin without access point) on scan enable pins that the repair had not touched
-(`runs/top-q10-mended-rtl.rst`). The figures below for the top are those of Q8, whose RTL is the
-earlier one. The clock tree built for 60 ps of slew (commit b911120) is routed for the first time
-in Q10 and not yet measured. The hand-off now holds an IR report of each level and constraints
+mended RTL has a signed tile (run T10, T9's figures) but no signed top. Run Q10 routes it cleanly,
+and its repair route now goes through (commit 76a851c releases the nets whose wires reach a pin
+off its access points, the cause of DRT-1231). Its timing does not close: the first route reads
+setup -109.2 ps and hold -49.2 ps, and after the routed repair, its route and the threshold swaps
+setup reads -74.5 ps and hold -44.9 ps, because the clock buffers that the repair puts on routed
+clock nets move their branches by up to 133 ps, and the repair reads those buffers without the
+wires that they drive (`runs/top-q10-mended-rtl.rst`). The figures below for the top are those of Q8, whose RTL is the
+earlier one. Q10 is the first route of the clock tree built for 60 ps of slew
+(commit b911120). The hand-off now holds an IR report of each level and constraints
 with their port delays resolved, and flat timing also times setup across the tile boundaries, a
 step that has not yet run on a routed top. Open items, with their figures, stand in
 `signoff/pending`.
