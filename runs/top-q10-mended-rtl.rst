@@ -126,6 +126,14 @@ clock net and then read the net that the buffer drives without wire, so the repa
 buffer's delay short by the wire behind it. It judged four buffers enough to bring the gate's
 registers to -33.0 ps, and they moved the branch by 133 ps.
 
+A probe outside the flow repeated the skew step on the first route's database, four BUFx4 after
+``_79140__north`` at the gate's own location, as the repair places them before legalising. It read
+the arrival at ``group_data[29]/CLK`` rising by 31, 5, 25 and 25 ps, 87 ps in all, and the slack
+there going from -109.2 ps to -28.9 ps. The same arrival read 133 ps later after the repair route,
+once the four buffers had been legalised into free sites and their nets routed. The repair's
+reading of its own clock buffers is therefore short by about half, and it does not see where the
+legaliser puts them.
+
 A second routed repair (Q10b) started again from the first route's database, with the clock step
 left out (``ECO_CLOCK_SLEW=1000`` on the command line). It read setup -26.7 ps and hold -20.9 ps at
 its end, with its skew step again clocking ``_79140__north`` later by three buffers. It was not
