@@ -139,12 +139,14 @@ rebuilds Q8:
 
 - The top's three detailed routes run pinned at 14 threads (``ROUTE_CORES`` in the Makefile),
   about twice as fast as at 8; the router's result depends on the count (run Q9).
-- A routed repair's detailed route that stops with DRT-1231 runs again with the stopping pin's
-  net released, at most four attempts (``flow/eco_route.sh``). In Q9 three attempts stopped on
-  new pins, costing 1 h 31 min, and the fourth went through, so the stage is not yet reliable.
+- A routed repair's detailed route first runs pin access on the repaired placement and removes
+  the wires of every net that reaches a pin away from its access points, the cause of DRT-1231
+  (commit 76a851c, run Q10, where it released 135 nets and the route went through at once). A
+  stop on DRT-1231 still starts a further attempt with that pin's net released
+  (``flow/eco_route.sh``).
 - The top's clock tree is built for 60 ps of slew at the slow corner (runs C1 to C6,
   ``runs/top-clock-slew.rst``). On its clock tree database the clock report finds 4 of 24,567
-  pins over 60 ps at TT against 255 on Q8's, with placement parasitics. The new tree has been
-  taken through global route (setup +4.1 ps and hold -6.4 ps with global-route parasitics)
-  but not routed or signed.
+  pins over 60 ps at TT against 255 on Q8's, with placement parasitics. Run Q10 routed it with
+  the mended RTL: the first route reads setup -109.2 ps and hold -49.2 ps, and the routed repair
+  does not close it (``runs/top-q10-mended-rtl.rst``).
 
