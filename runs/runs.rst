@@ -111,6 +111,8 @@ Q10   akepa      repair route, DRT-1231  n/m        n/m          n/m    n/m     
 Q10   akepa      repair route, swaps     -74.5 (7)  n/m          -44.9  n/m      0     n/m      n/m          ``top-q10-mended-rtl.rst``
 Q10   akepa      electrical repair, stop n/m        n/m          n/m    n/m      n/m   n/m      n/m          ``top-q10-mended-rtl.rst``
 Q10b  akepa      routed repair           -26.7 (6)  n/m          -20.9  n/m      n/m   n/m      n/m          ``top-q10-mended-rtl.rst``
+Q10c  akepa      routed repair           -26.7 (6)  n/m          -20.9  n/m      n/m   n/m      n/m          ``top-q10-mended-rtl.rst``
+Q10c  akepa      repair route, swaps     -22.6 (7)  n/m          -8.5   n/m      0     n/m      n/m          ``top-q10-mended-rtl.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a

@@ -139,14 +139,34 @@ left out (``ECO_CLOCK_SLEW=1000`` on the command line). It read setup -26.7 ps a
 its end, with its skew step again clocking ``_79140__north`` later by three buffers. It was not
 routed, since its skew buffers are read the same way.
 
+A third (Q10c) left out both clock steps (``ECO_CLOCK_SLEW=1000 ECO_SKEW_BUFFERS=0``). It read
+the same -26.7 ps and -20.9 ps at its end, with 156 hold cells and 828 nets touched. Its repair
+route released 135 nets at pins off their access points, went through in one attempt (6,481,
+1,874, 1,654, 85, 17, 17 and 0 violations), and the threshold swaps then read the extraction::
+
+    eco: setup slack -24.8 ps before, -22.6 ps after 2 threshold swaps
+    eco: hold slack -20.8 ps before, -8.5 ps after 9 threshold swaps; setup -22.6 ps
+
+Without clock buffers, the repair's own reading held within 2 ps through the route. The swaps
+were only found, not applied, and nothing after them ran.
+
+=================================== =================== ===================
+repair                              repair's reading    after its route
+=================================== =================== ===================
+Q10, both clock steps               +1.5 / -9.3 ps      -94.4 / -62.2 ps
+Q10c, no clock step                 -26.7 / -20.9 ps    -24.8 / -20.8 ps
+=================================== =================== ===================
+
+(setup at SS / hold, the flow's extraction, before the threshold swaps)
+
 Next
 ----
 
 The routed repair's two clock steps must read the wires behind the buffers that they insert
 (for example with the global route's parasitics for the nets that they make), or be left out. The
 free registers' branch, 46 to 50 ps earlier after the detailed route than at the global route,
-needs balancing against routed wires. Until then the mended RTL has no routed top that meets
-timing.
+needs balancing against routed wires. Q10c shows what the repair leaves without its clock steps:
+-22.6 ps of setup and -8.5 ps of hold after the swaps.
 
 Crossings
 ---------
@@ -163,7 +183,7 @@ under ``synchroniser/control.core_blocked``, the entry of commit afd93ef.
 What was not run
 ----------------
 
-Nothing after the electrical repair ran for Q10: the repair route of the electrical repair, the
+Nothing after the electrical repair ran for Q10, and nothing after the swaps' reading for Q10c: the repair route of the electrical repair, the
 final stage, the GDS, the top's sign-off, the clock report, flat timing with its setup across the
 tile boundaries, and the top's IR report and hand-off constraints. The clock arrival figures above
 come from a script run outside the flow on the stage databases, which is not part of ``make``.

@@ -32,7 +32,8 @@ off its access points, the cause of DRT-1231). Its timing does not close: the fi
 setup -109.2 ps and hold -49.2 ps, and after the routed repair, its route and the threshold swaps
 setup reads -74.5 ps and hold -44.9 ps, because the clock buffers that the repair puts on routed
 clock nets move their branches by up to 133 ps, and the repair reads those buffers without the
-wires that they drive (`runs/top-q10-mended-rtl.rst`). The figures below for the top are those of Q8, whose RTL is the
+wires that they drive. Without them the repair reads, and after its route keeps, about -25 ps of
+setup and -21 ps of hold (run Q10c, `runs/top-q10-mended-rtl.rst`). The figures below for the top are those of Q8, whose RTL is the
 earlier one. Q10 is the first route of the clock tree built for 60 ps of slew
 (commit b911120). The hand-off now holds an IR report of each level and constraints
 with their port delays resolved, and flat timing also times setup across the tile boundaries, a
