@@ -148,7 +148,16 @@ route released 135 nets at pins off their access points, went through in one att
     eco: hold slack -20.8 ps before, -8.5 ps after 9 threshold swaps; setup -22.6 ps
 
 Without clock buffers, the repair's own reading held within 2 ps through the route. The swaps
-were only found, not applied, and nothing after them ran.
+were then applied, and the electrical repair sized 11 drivers and put 6 hold cells in front of
+113 endpoints under 1 ps, but it crashed while legalising them::
+
+    [ERROR DPL-0033] detailed placement checks failed.
+    Signal 11 received
+     2# sta::dbNetwork::id(sta::Pin const*) const in /usr/local/bin/openroad.bin
+     3# sta::Sdc::isLeafPinClock(sta::Pin const*) const in /usr/local/bin/openroad.bin
+
+The same stage had stopped on Q10 with ``basic_string: construction from null is not valid`` at
+the same call (``eco_release``), and it went through on Q9. The cause was not examined.
 
 =================================== =================== ===================
 repair                              repair's reading    after its route
@@ -183,7 +192,7 @@ under ``synchroniser/control.core_blocked``, the entry of commit afd93ef.
 What was not run
 ----------------
 
-Nothing after the electrical repair ran for Q10, and nothing after the swaps' reading for Q10c: the repair route of the electrical repair, the
+Nothing after the electrical repair ran for Q10 or Q10c: the repair route of the electrical repair, the
 final stage, the GDS, the top's sign-off, the clock report, flat timing with its setup across the
 tile boundaries, and the top's IR report and hand-off constraints. The clock arrival figures above
 come from a script run outside the flow on the stage databases, which is not part of ``make``.
