@@ -207,13 +207,15 @@ start with ``M = 0``                          refused by the core, sticky error 
 write in the same packet as a start           carried out in address order, so a packet with
 (0x40 then 0x41)                              ``M`` and the start queues the new ``M``
 ``rst_n`` during a ring transfer              response *core in reset* to a write while the node
-                                              sees it; a write that the node holds or has raised
-                                              when it sees the core reset is refused and never
-                                              carried out, one cut while its words were being
-                                              copied may have written some of them, and one held
-                                              across a reset shorter than one ``ring_clk`` period
-                                              that the node does not see is carried out after it,
-                                              as the status register shows
+                                              sees it; a write that the node holds when it sees
+                                              the core reset is refused and never carried out;
+                                              one that is crossing when the core enters reset is
+                                              refused unless the core had already carried it
+                                              out, and one cut while its words were being copied
+                                              may have written some of them; one held across a
+                                              reset shorter than one ``ring_clk`` period that the
+                                              node does not see is carried out after it; the
+                                              status register shows which
 ``ring_rst_n`` during a ring transfer         the packet and its response are lost; a crossing
                                               in progress completes in the core domain
 east backpressure at a pass or phase boundary passes stall until the gradient or state rows that
