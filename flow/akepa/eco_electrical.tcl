@@ -157,8 +157,9 @@ set ends [hold_ends $hold_margin]
 set added [hold_in_front $ends $hold_margin $::env(ECO_SETUP_MARGIN) eco_hold_last]
 utl::info FLW 1007 "eco electrical: $added hold cells in front of [llength $ends] endpoints under $hold_margin ps"
 
-# only the resized and new cells move; their nets lose their wires and are guided again
-eco_release "eco electrical"
+# only the resized and new cells move; their nets lose their wires and are guided again, without
+# the resistance-aware route (see eco_release); they are the nets of a few dozen cells
+eco_release "eco electrical" 0
 
 # the nets that their own wire limits are guided over the highest two layers
 set upper {}

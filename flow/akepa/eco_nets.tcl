@@ -45,7 +45,12 @@ proc eco_snapshot {} {
   global_route -start_incremental
 }
 
-proc eco_release {label} {
+# resistance_aware 0 routes the touched nets without the timer's help. The electrical repair needs
+# it: with hold cells inserted and taken back since global_route -start_incremental, the
+# resistance-aware end of the incremental route handed the timer a pin that no longer exists and
+# stopped (ORD-2018, then signal 11 in OpenSTA on Q10c's routed repair, and "basic_string:
+# construction from null" on Q10's); the same end without it went through.
+proc eco_release {label {resistance_aware 1}} {
   set block [ord::get_db_block]
   set routed $::eco_routed
 
@@ -108,8 +113,11 @@ proc eco_release {label} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -resistance_aware \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  set options [list -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt]
+  if {$resistance_aware} {
+    lappend options -resistance_aware
+  }
+  global_route -end_incremental {*}$options
 
   # Only the touched nets were routed again globally; every other net keeps its guides.
   set rerouted 0
