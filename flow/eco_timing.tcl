@@ -5,6 +5,9 @@
 # already meets the margin and hold. The swaps are found here,
 # with extracted parasitics, and written as a script that flow/eco_apply.tcl applies to the
 # database in a session of its own, so that no extraction data is saved with it.
+# With ECO_CLOCK_SWAPS = 1 the clock tree's buffers and inverters on the worst path's clock paths
+# are candidates too: a slower flavor on the capture side or a faster one on the launch side
+# moves the clock at a branch's registers by a few picoseconds, with every wire where it was.
 source [file join [file dirname [info script]] eco_load.tcl]
 eco_read_routed 5_route.odb
 
@@ -58,26 +61,151 @@ proc worst_path {side} {
     if {[get_property $pin direction] ne "output"} continue
     lappend drivers [get_cells -of_objects $pin]
   }
-  return [list [get_property $path endpoint] $drivers]
+  set sides {{} {} {}}
+  if {$::clock_swaps} {
+    set sides [clock_sides $path]
+  }
+  return [list [get_property $path endpoint] $drivers {*}$sides]
+}
+set clock_swaps [expr {[info exists ::env(ECO_CLOCK_SWAPS)] && $::env(ECO_CLOCK_SWAPS)}]
+
+# The clock tree's buffers and inverters from a register's or macro's clock pin back to the
+# clock port, nearest the pin first; clock gates are passed through, not swapped.
+proc clock_cells {end} {
+  set inst [get_cells -quiet -of_objects $end]
+  if {[llength $inst] == 0} { return {} }
+  set pin {}
+  foreach name {CLK clk clk0} {
+    set pin [get_pins -quiet [get_full_name $inst]/$name]
+    if {[llength $pin] == 1} break
+  }
+  set cells {}
+  for {set depth 0} {[llength $pin] == 1 && $depth < 200} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    set ref [get_property $cell ref_name]
+    if {[regexp {^(BUF|INV)} $ref]} {
+      lappend cells $cell
+      set pin [get_pins -quiet [get_full_name $cell]/A]
+    } elseif {[regexp {^ICG} $ref]} {
+      set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    } else {
+      break
+    }
+  }
+  return $cells
+}
+
+# One candidate for each set of registers that a clock cell reaches: the stages of a chain whose
+# outputs each drive only the next stage move the same registers, so the first of them that has
+# the flavor stands for all. Cells on both the launch and the capture clock path are left out.
+proc clock_candidates {cells common flavor} {
+  set picked {}
+  set group_done 0
+  set previous ""
+  foreach cell $cells {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects \
+      [get_pins -of_objects $cell -filter "direction==output"]] -filter "direction==input"]
+    if {$previous eq "" || [llength $loads] != 1} {
+      set group_done 0
+    }
+    set previous $cell
+    if {$group_done || [lsearch -exact $common [get_full_name $cell]] >= 0} continue
+    if {[{*}$flavor $cell] ne ""} {
+      lappend picked $cell
+      set group_done 1
+    }
+  }
+  return $picked
+}
+
+# The worst path's clock cells: those to swap slower (capture side) and faster (launch side) for
+# setup, the other way round for hold.
+proc clock_sides {path} {
+  set capture [clock_cells [get_property $path endpoint]]
+  set start [get_property $path startpoint]
+  set launch {}
+  if {[get_property $start direction] ne "input" || [llength [get_cells -quiet -of_objects $start]] > 0} {
+    set launch [clock_cells $start]
+  }
+  set names_capture [lmap cell $capture { get_full_name $cell }]
+  set common {}
+  foreach cell $launch {
+    if {[get_full_name $cell] in $names_capture} { lappend common [get_full_name $cell] }
+  }
+  return [list $capture $launch $common]
+}
+
+# The clock slew that a clock swap may not exceed at the loads of the swapped cell, unless they
+# were already over it.
+proc clock_slew {cell} {
+  set worst 0.0
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+  }
+  return $worst
+}
+
+# The widest gap in clock arrival between neighbouring instances of ECO_CLOCK_ALIGNED_MASTER
+# (ordered by the x of their clock pins), late and early; a clock swap may not widen it past
+# ECO_CLOCK_ALIGNED_SKEW, or past what it was.
+set aligned_pins {}
+if {[info exists ::env(ECO_CLOCK_ALIGNED_MASTER)]} {
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(ECO_CLOCK_ALIGNED_MASTER)} continue
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    lappend placed [list $x [$inst getName]]
+  }
+  foreach entry [lsort -integer -index 0 $placed] {
+    lappend aligned_pins [get_pins [lindex $entry 1]/clk]
+  }
+}
+proc aligned_skew {} {
+  set worst 0.0
+  set previous {}
+  foreach pin $::aligned_pins {
+    set now [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    if {[llength $previous] == 2} {
+      foreach a $now b $previous {
+        set worst [expr {max($worst, abs($a - $b))}]
+      }
+    }
+    set previous $now
+  }
+  return $worst
 }
 
 # Of the drivers, the swap to the flavor that the command flavor names which raises the value of
 # the command gain most above floor while the command guard holds; "" when none does.
-proc best_swap {drivers flavor gain floor guard} {
+proc best_swap {drivers flavor gain floor guard {clock 0}} {
   set best ""
   foreach inst $drivers {
     set target [{*}$flavor $inst]
     if {$target eq ""} continue
     set original [get_property [get_lib_cells -of_objects $inst] name]
+    if {$clock} {
+      set slew_limit [expr {max($::env(ECO_CLOCK_SWAP_SLEW), [clock_slew $inst])}]
+      set skew_limit [expr {max($::env(ECO_CLOCK_ALIGNED_SKEW), [aligned_skew])}]
+    }
     replace_cell $inst $target
     set value [{*}$gain]
     set allowed [{*}$guard]
+    if {$clock && $allowed && ([clock_slew $inst] > $slew_limit || [aligned_skew] > $skew_limit)} {
+      set allowed 0
+    }
     replace_cell $inst [lindex [get_lib_cells */$original] 0]
     if {$value > $floor && $allowed} {
       set best [list $inst $target]
       set floor $value
     }
   }
+  set ::best_value $floor
   return $best
 }
 
@@ -86,6 +214,12 @@ proc end_hold {pin} {
   if {[llength $ends] == 0} { return 1e30 }
   return [get_property [lindex $ends 0] slack]
 }
+proc end_setup {pin} {
+  set ends [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+  if {[llength $ends] == 0} { return 1e30 }
+  return [get_property [lindex $ends 0] slack]
+}
+proc wns_hold_kept {} { expr {[sta::worst_slack -max] >= $::wns_now && [hold_kept]} }
 proc hold_kept {} {
   foreach {corner floor} $::hold_floors {
     if {[corner_hold $corner] < $floor} { return 0 }
@@ -93,11 +227,13 @@ proc hold_kept {} {
   return 1
 }
 proc setup_kept {} { expr {[sta::worst_slack -max] >= $::setup_floor} }
+proc clock_hold_kept {} { expr {[setup_kept] && [sta::worst_slack -min] >= $::hold_now} }
 
 set swaps {}
 proc apply_swap {swap} {
   replace_cell {*}$swap
   lappend ::swaps [list [get_property [lindex $swap 0] full_name] [get_property [lindex $swap 1] name]]
+  utl::info FLW 1012 [format "eco: %s to %s, %.1f ps" {*}[lindex $::swaps end] $::best_value]
 }
 
 # Setup: each round takes the worst path and swaps the one cell on it that gains most, among
@@ -107,8 +243,34 @@ set deadline [expr {[clock seconds] + 60 * $::env(ECO_MINUTES)}]
 for {set round 0} {$round < 200 && [clock seconds] < $deadline} {incr round} {
   set worst [sta::worst_slack -max]
   if {$worst >= $margin} break
-  lassign [worst_path max] end drivers
+  lassign [worst_path max] end drivers capture launch common
   set best [best_swap $drivers faster {sta::worst_slack -max} $worst hold_kept]
+  set gained $::best_value
+  foreach {cells flavor} [list [clock_candidates $capture $common slower] slower \
+                               [clock_candidates $launch $common faster] faster] {
+    set clock_best [best_swap $cells $flavor {sta::worst_slack -max} $gained hold_kept 1]
+    if {$clock_best ne ""} {
+      set best $clock_best
+      set gained $::best_value
+    }
+  }
+  # Where no swap raises the worst slack, as when two endpoints tie at it, the swap that gains
+  # most at this path's endpoint is taken, among those that leave the worst slack and hold as
+  # they were.
+  if {$best eq ""} {
+    set ::wns_now $worst
+    set gain [list end_setup $end]
+    set best [best_swap $drivers faster $gain [end_setup $end] wns_hold_kept]
+    set gained $::best_value
+    foreach {cells flavor} [list [clock_candidates $capture $common slower] slower \
+                                 [clock_candidates $launch $common faster] faster] {
+      set clock_best [best_swap $cells $flavor $gain $gained wns_hold_kept 1]
+      if {$clock_best ne ""} {
+        set best $clock_best
+        set gained $::best_value
+      }
+    }
+  }
   if {$best eq ""} break
   apply_swap $best
 }
@@ -125,8 +287,20 @@ set setup_floor [expr {min($margin, [sta::worst_slack -max])}]
 set deadline [expr {[clock seconds] + 60 * $::env(ECO_MINUTES)}]
 for {set round 0} {$round < 400 && [clock seconds] < $deadline} {incr round} {
   if {[sta::worst_slack -min] >= 0} break
-  lassign [worst_path min] end drivers
-  set best [best_swap $drivers slower [list end_hold $end] [end_hold $end] setup_kept]
+  lassign [worst_path min] end drivers capture launch common
+  set gain [list end_hold $end]
+  set best [best_swap $drivers slower $gain [end_hold $end] setup_kept]
+  set gained $::best_value
+  # a clock swap moves other registers too: it may not lower the worst hold slack elsewhere
+  set ::hold_now [sta::worst_slack -min]
+  foreach {cells flavor} [list [clock_candidates $capture $common faster] faster \
+                               [clock_candidates $launch $common slower] slower] {
+    set clock_best [best_swap $cells $flavor $gain $gained clock_hold_kept 1]
+    if {$clock_best ne ""} {
+      set best $clock_best
+      set gained $::best_value
+    }
+  }
   if {$best eq ""} break
   apply_swap $best
 }

@@ -137,9 +137,12 @@ export ECO_SETUP_MARGIN = 5
 # Hold: the flow's extraction read P15's worst hold as sign-off did (-38.8 ps at SS); 5 ps
 # covers the hold cells' own wires, which the repair reads as none.
 export ECO_HOLD_MARGIN = 5
-# Clock pins are judged at the typical corner against 60 ps; the repair reads the slow corner,
-# whose clock-pin slews ran 6 to 10% above the typical corner's in P15's sign-off.
-export ECO_CLOCK_SLEW = 58
+# The routed repair's clock steps are left out. They read the buffers that they add on routed
+# clock nets without wire: on Q10 the repair read +1.5 ps of setup with them, and its route read
+# -94.4 ps, the branches having moved by up to 133 ps; without them (Q10c) the repair's -26.7 ps
+# read -24.8 ps after its route. A clock-pin slew limit of 1000 ps and no skew buffers turn
+# them off; the timing ECO moves branches by threshold swaps instead (ECO_CLOCK_SWAPS).
+export ECO_CLOCK_SLEW = 1000
 export ECO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 # Flat timing read tile7 to the east end 25.5 ps worse at hold than the top did with the
 # tiles' views (P15, and 25.4 ps in P15e); top registers fed from a tile are held to this margin.
@@ -151,7 +154,7 @@ export ECO_CROSSING_BUFFER = BUFx6f_ASAP7_75t_L
 # a clock gate whose registers miss setup while their outputs have slack is clocked later by up
 # to this many buffers
 export ECO_SKEW_BUFFER = BUFx4_ASAP7_75t_L
-export ECO_SKEW_BUFFERS = 6
+export ECO_SKEW_BUFFERS = 0
 # the kit's max_transition (ps), which sign-off holds every pin to; the electrical repair after the
 # repair's route (flow/akepa/eco_electrical.tcl) sizes a driver to clear it by a tenth
 export ECO_SLEW_LIMIT = 320
@@ -159,7 +162,17 @@ export ECO_SLEW_LIMIT = 320
 # extraction to 0.1 ps on Q6
 export ECO_LAST_HOLD_MARGIN = 1
 # each of its setup and hold passes stops after this many minutes
-export ECO_MINUTES = 10
+export ECO_MINUTES = 20
+# The timing ECO swaps the flavor of clock buffers on the worst path's launch and capture clock
+# paths too (flow/eco_timing.tcl). Clock pins are judged at the typical corner against 60 ps; a
+# clock swap may not take the swapped cell's loads over this at the slow corner, whose clock-pin
+# slews ran 6 to 10% above the typical corner's in P15's sign-off.
+export ECO_CLOCK_SWAPS = 1
+export ECO_CLOCK_SWAP_SLEW = 58
+# nor widen the clock arrival gap between neighbouring tiles past 8 ps (the clock report holds
+# them to 10 ps at each corner; the ECO reads the latest and earliest arrival over both corners)
+export ECO_CLOCK_ALIGNED_MASTER = akepa_tile
+export ECO_CLOCK_ALIGNED_SKEW = 8
 # Pins whose nets each of the repair's detailed routes takes from their guides (flow/eco_droute.tcl).
 # The router stopped on this pin with DRT-1231 in the third pass of both routes that kept its wires
 # (Q6's repair route and Q7's electrical route), and went through whenever its net was routed anew.
