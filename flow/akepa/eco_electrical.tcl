@@ -154,8 +154,9 @@ source [file join [file dirname [info script]] hold_cells.tcl]
 catch {check_placement}
 set hold_margin $::env(ECO_LAST_HOLD_MARGIN)
 set ends [hold_ends $hold_margin]
-set added [hold_in_front $ends $hold_margin $::env(ECO_SETUP_MARGIN) eco_hold_last]
-utl::info FLW 1007 "eco electrical: $added hold cells in front of [llength $ends] endpoints under $hold_margin ps"
+set branches [hold_branch_pins $ends $hold_margin $::env(ECO_SETUP_MARGIN)]
+set added [hold_in_front [concat $ends $branches] $hold_margin $::env(ECO_SETUP_MARGIN) eco_hold_last]
+utl::info FLW 1007 "eco electrical: $added hold cells in front of [llength $ends] endpoints under $hold_margin ps and [llength $branches] branch pins on their paths: [lrange [lmap pin $branches { get_full_name $pin }] 0 9]"
 
 # only the resized and new cells move; their nets lose their wires and are guided again, without
 # the resistance-aware route (see eco_release); they are the nets of a few dozen cells

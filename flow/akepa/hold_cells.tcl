@@ -44,6 +44,36 @@ proc pin_slack {pin side} {
   return $slack
 }
 
+# For each endpoint under the hold margin whose own setup slack is under the floor, the input pin
+# on its worst hold path nearest to it whose setup slack is at the floor or above and whose hold
+# slack is under the margin: a hold cell there delays that branch alone. On Q10c the worst hold
+# path into west_end.stream.ready_register (-6.0 ps at FF) entered the logic at _77806_/B with
+# 621 ps of setup slack, while the register's D pin had -10.3 ps through w_valid. Endpoints
+# without such a pin are left out.
+proc hold_branch_pins {ends margin setup_floor} {
+  set branches {}
+  foreach end $ends {
+    if {[pin_slack $end min] >= $margin || [pin_slack $end max] >= $setup_floor} continue
+    set path [lindex [find_timing_paths -path_delay min -to $end -group_path_count 1] 0]
+    if {$path eq ""} continue
+    set pins {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]
+          && [llength [get_cells -quiet -of_objects $pin]] > 0} {
+        set pins [linsert $pins 0 $pin]
+      }
+    }
+    foreach pin [lrange $pins 1 end] {
+      if {[pin_slack $pin max] >= $setup_floor && [pin_slack $pin min] < $margin} {
+        lappend branches $pin
+        break
+      }
+    }
+  }
+  return [lsort -unique $branches]
+}
+
 # Each pass gives every endpoint still under the margin one step more delay: its last hold cell
 # one size longer, or a new shortest cell once the last is the longest, up to three cells. A step
 # that takes setup under the floor is taken back and ends that endpoint. insert_buffer is given the
