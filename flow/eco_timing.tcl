@@ -236,6 +236,25 @@ proc apply_swap {swap} {
   utl::info FLW 1012 [format "eco: %s to %s, %.1f ps" {*}[lindex $::swaps end] $::best_value]
 }
 
+# The best swap of one round: a cell of the path to the flavor data_flavor under data_guard, then
+# a clock cell of the capture side to capture_flavor and of the launch side to launch_flavor under
+# clock_guard, each kept where it gains more than the one before; "" when none gains above floor.
+proc round_best {path data_flavor capture_flavor launch_flavor gain floor data_guard clock_guard} {
+  lassign $path end drivers capture launch common
+  set best [best_swap $drivers $data_flavor $gain $floor $data_guard]
+  set gained $::best_value
+  foreach {cells flavor} [list [clock_candidates $capture $common $capture_flavor] $capture_flavor \
+                               [clock_candidates $launch $common $launch_flavor] $launch_flavor] {
+    set clock_best [best_swap $cells $flavor $gain $gained $clock_guard 1]
+    if {$clock_best ne ""} {
+      set best $clock_best
+      set gained $::best_value
+    }
+  }
+  set ::best_value $gained
+  return $best
+}
+
 # Setup: each round takes the worst path and swaps the one cell on it that gains most, among
 # the swaps that leave hold no worse than it was or than zero. Rounds stop at the margin, when no
 # swap gains, or after ECO_MINUTES.
@@ -243,33 +262,16 @@ set deadline [expr {[clock seconds] + 60 * $::env(ECO_MINUTES)}]
 for {set round 0} {$round < 200 && [clock seconds] < $deadline} {incr round} {
   set worst [sta::worst_slack -max]
   if {$worst >= $margin} break
-  lassign [worst_path max] end drivers capture launch common
-  set best [best_swap $drivers faster {sta::worst_slack -max} $worst hold_kept]
-  set gained $::best_value
-  foreach {cells flavor} [list [clock_candidates $capture $common slower] slower \
-                               [clock_candidates $launch $common faster] faster] {
-    set clock_best [best_swap $cells $flavor {sta::worst_slack -max} $gained hold_kept 1]
-    if {$clock_best ne ""} {
-      set best $clock_best
-      set gained $::best_value
-    }
-  }
+  set path [worst_path max]
+  set best [round_best $path faster slower faster {sta::worst_slack -max} $worst hold_kept hold_kept]
   # Where no swap raises the worst slack, as when two endpoints tie at it, the swap that gains
   # most at this path's endpoint is taken, among those that leave the worst slack and hold as
   # they were.
   if {$best eq ""} {
     set ::wns_now $worst
-    set gain [list end_setup $end]
-    set best [best_swap $drivers faster $gain [end_setup $end] wns_hold_kept]
-    set gained $::best_value
-    foreach {cells flavor} [list [clock_candidates $capture $common slower] slower \
-                                 [clock_candidates $launch $common faster] faster] {
-      set clock_best [best_swap $cells $flavor $gain $gained wns_hold_kept 1]
-      if {$clock_best ne ""} {
-        set best $clock_best
-        set gained $::best_value
-      }
-    }
+    set end [lindex $path 0]
+    set best [round_best $path faster slower faster [list end_setup $end] [end_setup $end] \
+      wns_hold_kept wns_hold_kept]
   }
   if {$best eq ""} break
   apply_swap $best
@@ -287,20 +289,12 @@ set setup_floor [expr {min($margin, [sta::worst_slack -max])}]
 set deadline [expr {[clock seconds] + 60 * $::env(ECO_MINUTES)}]
 for {set round 0} {$round < 400 && [clock seconds] < $deadline} {incr round} {
   if {[sta::worst_slack -min] >= 0} break
-  lassign [worst_path min] end drivers capture launch common
-  set gain [list end_hold $end]
-  set best [best_swap $drivers slower $gain [end_hold $end] setup_kept]
-  set gained $::best_value
+  set path [worst_path min]
+  set end [lindex $path 0]
   # a clock swap moves other registers too: it may not lower the worst hold slack elsewhere
   set ::hold_now [sta::worst_slack -min]
-  foreach {cells flavor} [list [clock_candidates $capture $common faster] faster \
-                               [clock_candidates $launch $common slower] slower] {
-    set clock_best [best_swap $cells $flavor $gain $gained clock_hold_kept 1]
-    if {$clock_best ne ""} {
-      set best $clock_best
-      set gained $::best_value
-    }
-  }
+  set best [round_best $path slower faster slower [list end_hold $end] [end_hold $end] \
+    setup_kept clock_hold_kept]
   if {$best eq ""} break
   apply_swap $best
 }
