@@ -27,18 +27,21 @@ after the reset, and the west stream's ready counts the beat that moves in the c
 source valid on every other cycle no longer hangs the block at the last beat of a head. The
 testbench's reset_sweep and west_stall runs fail on the RTL before that commit and pass on it. The
 mended RTL has a signed tile (run T10, T9's figures) but no signed top. Run Q10 routes it cleanly,
-and its repair route now goes through (commit 76a851c releases the nets whose wires reach a pin
-off its access points, the cause of DRT-1231). Its timing does not close: the first route reads
-setup -109.2 ps and hold -49.2 ps, and after the routed repair, its route and the threshold swaps
-setup reads -74.5 ps and hold -44.9 ps, because the clock buffers that the repair puts on routed
-clock nets move their branches by up to 133 ps, and the repair reads those buffers without the
-wires that they drive. Without them the repair reads, and after its route keeps, about -25 ps of
-setup and -21 ps of hold (run Q10c, `runs/top-q10-mended-rtl.rst`). The figures below for the top are those of Q8, whose RTL is the
-earlier one. Q10 is the first route of the clock tree built for 60 ps of slew
-(commit b911120). The hand-off now holds an IR report of each level and constraints
-with their port delays resolved, and flat timing also times setup across the tile boundaries, a
-step that has not yet run on a routed top. Open items, with their figures, stand in
-`signoff/pending`.
+and its repair route goes through (commit 76a851c releases the nets whose wires reach a pin off its
+access points, the cause of DRT-1231). The routed repair's clock steps, which read the buffers they
+add without the wires that those drive, are now off; the timing ECO moves clock branches by
+threshold swaps of their buffers instead, and the electrical repair no longer crashes (run Q10d,
+`runs/top-q10d-clock-swaps.rst`). Q10d reaches a GDS with setup -2.3 ps at SS and hold -2.6 ps at
+FF in the flow's extraction; the west port paths (`w_valid` into the ready register, the west data
+inputs) leave threshold swaps little to trade between setup and hold, since their registers' clock
+shares one buffer with the reference pin of the port budgets. The top's sign-off on Q10d fails two
+checks, which stand in `signoff/pending`: slack (setup -2.3 ps at SS on 4 endpoints, hold -4.2 ps
+at FF on 60 west data inputs) and electrical (7 pins at FF up to 323.7 ps against 320 ps). The
+figures below for the top are those of Q8, whose RTL is the earlier one. Q10 is the first route of
+the clock tree built for 60 ps of slew (commit b911120). The hand-off now holds an IR report of
+each level and constraints with their port delays resolved, and flat timing also times setup across
+the tile boundaries, a step that has not yet run on a routed top. Open items, with their figures,
+stand in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen as of commit 0358cf2. Later RTL changes need a reason from a
 report, a review or a failing test; commit 35501be mends two faults that testbench runs show.
