@@ -40,8 +40,9 @@ at FF on 60 west data inputs) and electrical (7 pins at FF up to 323.7 ps agains
 figures below for the top are those of Q8, whose RTL is the earlier one. Q10 is the first route of
 the clock tree built for 60 ps of slew (commit b911120). The hand-off now holds an IR report of
 each level and constraints with their port delays resolved, and flat timing also times setup across
-the tile boundaries, a step that has not yet run on a routed top. Open items, with their figures,
-stand in `signoff/pending`.
+the tile boundaries; on Q10d it passed (setup at SS +237.2 ps or more across every boundary,
+`doc/loop_slack.rst`, which now holds Q10d's figures, where the table below still gives Q8's). Open
+items, with their figures, stand in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen as of commit 0358cf2. Later RTL changes need a reason from a
 report, a review or a failing test; commit 35501be mends two faults that testbench runs show.
