@@ -116,6 +116,7 @@ Q10c  akepa      repair route, swaps     -22.6 (7)  n/m          -8.5   n/m     
 Q10d  akepa      clock swaps             -10.3 (7)  n/m          -6.0   n/m      n/m   n/m      n/m          ``top-q10d-clock-swaps.rst``
 Q10d  akepa      electrical route        n/m        n/m          n/m    n/m      0     n/m      n/m          ``top-q10d-clock-swaps.rst``
 Q10d  akepa      GDS, swaps              -2.3 (7)   -4.4 (7)     -2.6   n/m      0     n/m      n/m          ``top-q10d-clock-swaps.rst``
+Q10d  akepa      GDS, SIGNOFF FAIL       -2.3 (2)   -4.8 (2)     -4.2   0        0     n/m      12,535 um2   ``top-q10d-clock-swaps.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a

@@ -102,6 +102,31 @@ branch would take that pessimism away.
 Sign-off
 --------
 
-See the run table and ``signoff/pending`` for the top's sign-off of Q10d.
+``make handoff-top`` wrote the top's views; its constraint checks read 1,512 port delays on 378
+ports in each mode, equal to the flow's session. ``signoff run signoff/akepa.toml -j 12`` on the
+Q10d GDS then ended::
+
+    FAIL  electrical   11 of 13 items passed, 304 s
+            fail slew/func/FF: 7 pins over; worst _55825_/A 0.3237 ns (at most 0.32)
+    FAIL  slack        33 of 36 items passed, 308 s
+            fail setup/func/SS: -0.002299 ns (at least 0), east_end.preload_data_select[2]$_DFF_P_/QN
+              to group_data[44]$_DFF_P_/D; 4 of 23992 endpoints miss, by 0.004771 ns in all
+            fail hold/func/FF: -0.004163 ns (at least 0), w_data[90] to
+              west_end.stream.entries[1][90]$_DFF_P_/D; 60 of 40556 endpoints miss, by 0.107 ns in all
+    PASS  drc          3 of 3 items passed, 2041 s
+    SIGNOFF FAIL akepa (not signed off): 29 passed; failed: slack, electrical; not applicable:
+      frozen, antenna, faults
+
+(hold/shift/FF and slew/shift/FF fail with the same figures.) Its figures: 258.91 mW, cell area
+12,535 um2, 1,175,800 um of wire. Crossings (8 of 8), clocks (16 of 16, port skew included), lvs,
+routing, ir, gatesim, mutants and the other checks passed. The two failed checks were put in
+``signoff/pending`` after this run, which was not repeated whole. The hand-off IR report read
+0.940% on VDD and 1.072% on VSS against 2%, each SRAM marked as an estimate at 3 mW.
+
+``make flat-timing`` with this run's SPEF passed: loop slack +96.9 ps setup at SS and +46.8 ps hold
+at FF in every tile, and across the boundaries setup at SS +237.2 ps (tile7 into the top) or more
+and hold at FF +7.8 ps (tile7 into the top) or more (``doc/loop_slack.rst``). The comparison of
+the rebuilt tile views with flat timing, the clock report and the other project checks of
+``make signoff-checks`` were not run on Q10d.
 
 Layout picture: ``akepa-q10d-route.png``.
