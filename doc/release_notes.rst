@@ -150,3 +150,10 @@ rebuilds Q8:
   the mended RTL: the first route reads setup -109.2 ps and hold -49.2 ps, and the routed repair
   does not close it (``runs/top-q10-mended-rtl.rst``).
 
+- The routed repair's clock steps are off. The timing ECO moves clock branches by threshold swaps
+  of their buffers (``ECO_CLOCK_SWAPS``), within a clock slew and a tile clock gap limit, and the
+  electrical repair ends its incremental route without resistance awareness, which had crashed
+  it, and puts a hold cell on the branch of a miss whose endpoint has no setup room. Run Q10d
+  took the mended RTL to a GDS with these; the top's sign-off fails on slack (setup -2.3 ps at
+  SS, hold -4.2 ps at FF) and slew at FF (7 pins up to 323.7 ps), as ``signoff/pending`` lists
+  (``runs/top-q10d-clock-swaps.rst``).
