@@ -120,7 +120,8 @@ Q10d GDS then ended::
 (hold/shift/FF and slew/shift/FF fail with the same figures.) Its figures: 258.91 mW, cell area
 12,535 um2, 1,175,800 um of wire. Crossings (8 of 8), clocks (16 of 16, port skew included), lvs,
 routing, ir, gatesim, mutants and the other checks passed. The two failed checks were put in
-``signoff/pending`` after this run, which was not repeated whole. The hand-off IR report read
+``signoff/pending`` after this run, which was not repeated whole; ``signoff run --only
+slack,electrical`` then marked both open (``SIGNOFF PARTIAL``, ``open: slack, electrical``). The hand-off IR report read
 0.940% on VDD and 1.072% on VSS against 2%, each SRAM marked as an estimate at 3 mW.
 
 ``make flat-timing`` with this run's SPEF passed: loop slack +96.9 ps setup at SS and +46.8 ps hold
