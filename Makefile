@@ -84,11 +84,24 @@ route-top: cts-top
 	$(TOP) grt
 	$(TOP_ROUTE) route
 
+# One round of the electrical repair on the routed top, by the stage numbers of its extraction and
+# repair, its route, its timing ECO and the ECO's application.
+define ELECTRICAL_ROUND
+	$(TOP) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(1)_eco_extract
+	$(TOP) run RUN_SCRIPT=flow/akepa/eco_electrical.tcl RUN_LOG_NAME_STEM=$(1)_eco_electrical
+	flow/eco_route.sh $(TOP_LOGS)/$(2)_eco_route.log \
+	  $(TOP_ROUTE) run RUN_SCRIPT=flow/eco_droute.tcl RUN_LOG_NAME_STEM=$(2)_eco_route
+	$(TOP) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=$(3)_eco
+	$(TOP) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=$(4)_eco_apply
+endef
+
 # The top's routed repair comes first: clock-pin slew, hold from the tiles, slew, setup and hold
 # against the extracted wires, and the detailed route of only the nets that it changed. The
 # threshold swaps follow. The electrical repair then reads the cells that the routed repair added
 # with their own wires, sizes what is over a slew or capacitance limit, and routes those nets
-# again, and the swaps close what that moved.
+# again, and the swaps close what that moved. That second round runs once more (5_12 to 5_15) on
+# what the first left: it splits wide nets whose wire limits slew or setup, and gives the hold
+# misses that sign-off reads deeper than the flow's extraction their cells.
 eco-top: route-top
 	$(TOP) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract
 	$(TOP) run RUN_SCRIPT=flow/akepa/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair
@@ -96,12 +109,8 @@ eco-top: route-top
 	  $(TOP_ROUTE) run RUN_SCRIPT=flow/eco_droute.tcl RUN_LOG_NAME_STEM=5_7_eco_route
 	$(TOP) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(TOP) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
-	$(TOP) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_eco_extract
-	$(TOP) run RUN_SCRIPT=flow/akepa/eco_electrical.tcl RUN_LOG_NAME_STEM=5_8_eco_electrical
-	flow/eco_route.sh $(TOP_LOGS)/5_9_eco_route.log \
-	  $(TOP_ROUTE) run RUN_SCRIPT=flow/eco_droute.tcl RUN_LOG_NAME_STEM=5_9_eco_route
-	$(TOP) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_10_eco
-	$(TOP) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_11_eco_apply
+	$(call ELECTRICAL_ROUND,5_8,5_9,5_10,5_11)
+	$(call ELECTRICAL_ROUND,5_12,5_13,5_14,5_15)
 
 final-top: eco-top
 	$(TOP) finish

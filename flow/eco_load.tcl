@@ -17,3 +17,18 @@ proc eco_read_constraints {} {
   uplevel #0 source $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
 }
+
+# The worst slew over the load pins of the nets that a cell drives and is driven by, in ps: what a
+# change of the cell's size or flavor can take over a limit.
+proc eco_cell_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $inst] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} continue
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set slew [get_property $load slew_max]
+      if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+    }
+  }
+  return $worst
+}

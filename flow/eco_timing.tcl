@@ -20,14 +20,18 @@ eco_read_constraints
 
 set margin $::env(ECO_SETUP_MARGIN)
 set before [sta::worst_slack -max]
-# Each corner keeps its hold slack at zero, or at its own worst where it already misses: with one
-# floor for all, a setup swap could open a hold miss at FF down to the depth of SS's worst.
+# Each corner keeps its hold slack at ECO_SWAP_HOLD_MARGIN, or at its own worst where it is already
+# under it: with one floor for all, a setup swap could open a hold miss at FF down to the depth of
+# SS's worst. The margin stands for what sign-off reads below this session: it times each corner
+# alone, with the port budgets' reference pin chosen at that corner, and read the west data
+# inputs' hold at FF up to 1.7 ps worse than the flow's extraction did on Q10d.
 proc corner_hold {corner} {
   expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12}
 }
+set hold_margin [expr {[info exists ::env(ECO_SWAP_HOLD_MARGIN)] ? $::env(ECO_SWAP_HOLD_MARGIN) : 0.0}]
 set hold_floors {}
 foreach corner $::env(CORNERS) {
-  lappend hold_floors $corner [expr {min(0.0, [corner_hold $corner])}]
+  lappend hold_floors $corner [expr {min($hold_margin, [corner_hold $corner])}]
 }
 
 # the faster flavor of a cell: LVT and RVT go to SLVT
@@ -182,7 +186,11 @@ proc aligned_skew {} {
 }
 
 # Of the drivers, the swap to the flavor that the command flavor names which raises the value of
-# the command gain most above floor while the command guard holds; "" when none does.
+# the command gain most above floor while the command guard holds; "" when none does. A swap
+# changes its cell's pin capacitance and drive, so no load pin of the nets that the cell drives or
+# is driven by may go over ECO_SLEW_TARGET, unless it was already; without ECO_SLEW_TARGET (the
+# tile) slew is not judged here. On Q10d the swaps took loads of a 72-load net to SLVT, and
+# sign-off read 323.7 ps of slew at FF there.
 proc best_swap {drivers flavor gain floor guard {clock 0}} {
   set best ""
   foreach inst $drivers {
@@ -193,10 +201,17 @@ proc best_swap {drivers flavor gain floor guard {clock 0}} {
       set slew_limit [expr {max($::env(ECO_CLOCK_SWAP_SLEW), [clock_slew $inst])}]
       set skew_limit [expr {max($::env(ECO_CLOCK_ALIGNED_SKEW), [aligned_skew])}]
     }
+    set data_limit ""
+    if {[info exists ::env(ECO_SLEW_TARGET)]} {
+      set data_limit [expr {max($::env(ECO_SLEW_TARGET), [eco_cell_slew $inst])}]
+    }
     replace_cell $inst $target
     set value [{*}$gain]
     set allowed [{*}$guard]
     if {$clock && $allowed && ([clock_slew $inst] > $slew_limit || [aligned_skew] > $skew_limit)} {
+      set allowed 0
+    }
+    if {$allowed && $data_limit ne "" && [eco_cell_slew $inst] > $data_limit} {
       set allowed 0
     }
     replace_cell $inst [lindex [get_lib_cells */$original] 0]
@@ -282,13 +297,13 @@ utl::info FLW 960 [format "eco: setup slack %.1f ps before, %.1f ps after %d thr
 
 # Hold goes the other way: the slower flavor of a cell on the worst hold path delays it without
 # moving a wire. Each round keeps the swap that gains most at the path's endpoint, among those
-# that leave setup no worse than it was or than the margin. Rounds stop at zero hold slack, when
-# no swap gains, or after ECO_MINUTES.
+# that leave setup no worse than it was or than the margin. Rounds stop at ECO_SWAP_HOLD_MARGIN,
+# when no swap gains, or after ECO_MINUTES.
 set hold_before [sta::worst_slack -min]
 set setup_floor [expr {min($margin, [sta::worst_slack -max])}]
 set deadline [expr {[clock seconds] + 60 * $::env(ECO_MINUTES)}]
 for {set round 0} {$round < 400 && [clock seconds] < $deadline} {incr round} {
-  if {[sta::worst_slack -min] >= 0} break
+  if {[sta::worst_slack -min] >= $hold_margin} break
   set path [worst_path min]
   set end [lindex $path 0]
   # a clock swap moves other registers too: it may not lower the worst hold slack elsewhere

@@ -155,12 +155,25 @@ export ECO_CROSSING_BUFFER = BUFx6f_ASAP7_75t_L
 # to this many buffers
 export ECO_SKEW_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_SKEW_BUFFERS = 0
-# the kit's max_transition (ps), which sign-off holds every pin to; the electrical repair after the
-# repair's route (flow/akepa/eco_electrical.tcl) sizes a driver to clear it by a tenth
+# the kit's max_transition (ps), which sign-off holds every pin to
 export ECO_SLEW_LIMIT = 320
-# and gives endpoints still under this hold slack a hold cell; sign-off's hold matched the flow's
-# extraction to 0.1 ps on Q6
-export ECO_LAST_HOLD_MARGIN = 1
+# The electrical repair after the repair's route (flow/akepa/eco_electrical.tcl) repairs pins over
+# this slew at either corner of the flow's extraction, sizing a driver to clear it by a tenth or
+# splitting its net, and the timing ECO's swaps may not take a pin over it. On Q10d sign-off read
+# up to 11 ps more at FF than the flow's extraction (323.7 ps against 312.7 at _55825_/A).
+export ECO_SLEW_TARGET = 308
+# A net is split where it has this many loads or more (flow/akepa/split_nets.tcl), and for setup
+# where the worst path reaches a pin over more than this many ps of its wire; a driver that is no
+# buffer gets this buffer.
+export ECO_SPLIT_FANOUT = 16
+export ECO_SPLIT_WIRE = 40
+export ECO_SPLIT_BUFFER = BUFx6f_ASAP7_75t_L
+# The electrical repair gives endpoints still under this hold slack a hold cell. Sign-off's hold
+# matched the flow's extraction to 0.1 ps on Q6, but read the west data inputs up to 1.7 ps worse at
+# FF on Q10d, where it chose the port budgets' reference pin at that corner alone.
+export ECO_LAST_HOLD_MARGIN = 4
+# the timing ECO's swaps keep hold at this slack (or where it already was) and its hold pass stops here
+export ECO_SWAP_HOLD_MARGIN = 2
 # each of its setup and hold passes stops after this many minutes
 export ECO_MINUTES = 20
 # The timing ECO swaps the flavor of clock buffers on the worst path's launch and capture clock

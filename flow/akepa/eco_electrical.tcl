@@ -1,5 +1,6 @@
 # Electrical repair of the routed and repaired top. The drivers of nets with a pin over the slew
-# or capacitance limit, read over the extracted wires, are sized up within their family, the
+# target (ECO_SLEW_TARGET, under the limit by what sign-off reads above this extraction) or the
+# capacitance limit, read over the extracted wires, are sized up within their family, the
 # smallest size that clears the net. The routed repair reads the cells that it adds without wire,
 # so it can leave a small buffer on a long net: on Q6 it split eight nets across the tile row with
 # HB1xp67, which drove up to 40 fF at sign-off. A net that no size clears is routed again on the
@@ -80,6 +81,7 @@ proc any_over {net_pins left} {
 }
 
 # each driver in turn: the first larger size after which no pin of its net is over
+set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
 set pins [over_limit]
 utl::info FLW 1002 "eco electrical: [llength $pins] pins over their slew or capacitance limit"
 set drivers {}
@@ -94,9 +96,10 @@ foreach pin $pins {
 
 # A size is taken when it clears its net with a tenth of the slew limit to spare, since the net is
 # routed again after the cell grows.
-set_max_transition [expr {0.9 * $::env(ECO_SLEW_LIMIT)}] [current_design]
+set_max_transition [expr {0.9 * $::env(ECO_SLEW_TARGET)}] [current_design]
 set sized 0
 set wire_limited {}
+set wide_fallback [dict create]
 foreach name [lsort -unique $drivers] {
   set inst [get_cells $name]
   set original [get_property [get_lib_cells -of_objects $inst] name]
@@ -112,14 +115,17 @@ foreach name [lsort -unique $drivers] {
     }
     # the smallest size that clears the limit itself, where none leaves the tenth
     if {$fallback eq ""} {
-      set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+      set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
       if {![any_over $net_pins [over_limit]]} {
         set fallback $size
       }
-      set_max_transition [expr {0.9 * $::env(ECO_SLEW_LIMIT)}] [current_design]
+      set_max_transition [expr {0.9 * $::env(ECO_SLEW_TARGET)}] [current_design]
     }
   }
-  if {!$fixed && $fallback ne ""} {
+  # A wide net that no size clears with the tenth to spare is split below instead.
+  set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects \
+    [get_pins -of_objects $inst -filter "direction==output"]] -filter "direction==input"]]
+  if {!$fixed && $fallback ne "" && $loads < $::env(ECO_SPLIT_FANOUT)} {
     replace_cell $inst [lindex [get_lib_cells */$fallback] 0]
     set fixed 1
   }
@@ -131,7 +137,11 @@ foreach name [lsort -unique $drivers] {
   # RECTONLY rule where it met narrow shapes.
   if {!$fixed} {
     replace_cell $inst [lindex [get_lib_cells */$original] 0]
-    lappend wire_limited [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]]
+    set net_name [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]]
+    lappend wire_limited $net_name
+    if {$fallback ne ""} {
+      dict set wide_fallback $net_name [list $name $fallback]
+    }
   }
   set now [get_property [get_lib_cells -of_objects $inst] name]
   if {$now ne $original} {
@@ -140,9 +150,58 @@ foreach name [lsort -unique $drivers] {
   utl::info FLW 1004 [format "eco electrical: %s %s to %s%s" $name $original $now \
     [expr {$fixed ? "" : ", still over"}]]
 }
-set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
 set left [over_limit]
 utl::info FLW 1005 "eco electrical: $sized drivers sized up; [llength $left] pins still over: [lrange $left 0 9]"
+
+# A net that no size clears is split first: the half of its loads nearest to its worst pin get a
+# buffer of their own (flow/akepa/split_nets.tcl). The split stands where neither net then has a
+# pin over the target; else it is taken back and the net is guided over the highest layers below.
+# (the placement check only sets up the placer's grid ahead of the new cells, so its verdict on
+# the resized cells, not yet legalised, is caught; a split made ahead of it stopped the hold step
+# below with a segmentation fault in the timer)
+source [file join [file dirname [info script]] hold_cells.tcl]
+catch {check_placement}
+source [file join [file dirname [info script]] split_nets.tcl]
+set ::eco_split_count 0
+set split {}
+set still_limited {}
+foreach name [lsort -unique $wire_limited] {
+  set worst ""
+  set worst_slew 0.0
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst_slew} {
+      set worst_slew $slew
+      set worst [get_full_name $pin]
+    }
+  }
+  set buffer [expr {$worst eq "" ? "" : [eco_split $name $worst eco_split_slew]}]
+  if {$buffer ne "" && [eco_cell_slew [get_cells $buffer]] <= $::env(ECO_SLEW_TARGET)} {
+    lappend split "$name ($buffer)"
+    continue
+  }
+  if {$buffer ne ""} {
+    eco_unsplit $buffer
+  }
+  # a wide net that a size clears takes that size where its split does not serve
+  if {[dict exists $wide_fallback $name]} {
+    lassign [dict get $wide_fallback $name] driver size
+    replace_cell [get_cells $driver] [lindex [get_lib_cells */$size] 0]
+    incr sized
+    utl::info FLW 1004 "eco electrical: $driver to $size, its split not taken"
+    continue
+  }
+  lappend still_limited $name
+}
+set wire_limited $still_limited
+utl::info FLW 1016 "eco electrical: [llength $split] nets split for slew: $split"
+
+# Setup paths under the margin that reach a pin over a long wire on a wide net have that net split
+# around the pin, where it gains; hold may fall to ECO_SWAP_HOLD_MARGIN, not further.
+set setup_split [eco_split_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_SWAP_HOLD_MARGIN) \
+  $::env(ECO_SLEW_TARGET) eco_split_setup]
+utl::info FLW 1017 "eco electrical: [llength $setup_split] nets split for setup; worst setup [format %.1f [sta::worst_slack -max]] ps"
 
 # Hold misses that the swaps could not mend get hold cells in front of their endpoints, routed
 # with the resized cells' nets. On Q6 one SS miss of -1.5 ps was left, a flop's output straight
@@ -150,8 +209,6 @@ utl::info FLW 1005 "eco electrical: $sized drivers sized up; [llength $left] pin
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
-source [file join [file dirname [info script]] hold_cells.tcl]
-catch {check_placement}
 set hold_margin $::env(ECO_LAST_HOLD_MARGIN)
 set ends [hold_ends $hold_margin]
 set branches [hold_branch_pins $ends $hold_margin $::env(ECO_SETUP_MARGIN)]

@@ -56,11 +56,14 @@ proc hold_branch_pins {ends margin setup_floor} {
     if {[pin_slack $end min] >= $margin || [pin_slack $end max] >= $setup_floor} continue
     set path [lindex [find_timing_paths -path_delay min -to $end -group_path_count 1] 0]
     if {$path eq ""} continue
+    # The points' pins are read first, since a point dies when the timer updates. The first point,
+    # the launching register's clock pin or an input port, is left out by its place: the pins'
+    # is_clock property stopped the timer with a segmentation fault once the electrical repair had
+    # split nets (Q10e), on the port w_data[121].
+    set points [lmap point [get_property $path points] { get_property $point pin }]
     set pins {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]
-          && [llength [get_cells -quiet -of_objects $pin]] > 0} {
+    foreach pin [lrange $points 1 end] {
+      if {[get_property $pin direction] eq "input" && [llength [get_cells -quiet -of_objects $pin]] > 0} {
         set pins [linsert $pins 0 $pin]
       }
     }
