@@ -58,7 +58,9 @@ proc slower {inst} {
 # it. The path and its points die with the next timing update; pins and instances stay, so they
 # are collected first.
 proc worst_path {side} {
-  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  path_parts [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+}
+proc path_parts {path} {
   set drivers {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -297,24 +299,42 @@ utl::info FLW 960 [format "eco: setup slack %.1f ps before, %.1f ps after %d thr
 
 # Hold goes the other way: the slower flavor of a cell on the worst hold path delays it without
 # moving a wire. Each round keeps the swap that gains most at the path's endpoint, among those
-# that leave setup no worse than it was or than the margin. Rounds stop at ECO_SWAP_HOLD_MARGIN,
-# when no swap gains, or after ECO_MINUTES.
+# that leave setup no worse than it was or than the margin. With ECO_HOLD_PASS_OVER = 1 an endpoint
+# whose path no swap mends is passed over, and the rounds go on with the worst of the others (on
+# Q10d they stopped at the first such endpoint, with 60 west data inputs under zero at sign-off);
+# without it (the tile) the rounds stop there. Rounds stop at ECO_SWAP_HOLD_MARGIN, when every
+# endpoint under it is passed over, or after ECO_MINUTES.
+proc hold_path {passed} {
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+                  -sort_by_slack -slack_max $::hold_margin] {
+    if {![dict exists $passed [get_full_name [get_property $path endpoint]]]} {
+      return [path_parts $path]
+    }
+  }
+  return ""
+}
 set hold_before [sta::worst_slack -min]
 set setup_floor [expr {min($margin, [sta::worst_slack -max])}]
 set deadline [expr {[clock seconds] + 60 * $::env(ECO_MINUTES)}]
+set passed [dict create]
 for {set round 0} {$round < 400 && [clock seconds] < $deadline} {incr round} {
   if {[sta::worst_slack -min] >= $hold_margin} break
-  set path [worst_path min]
+  set path [hold_path $passed]
+  if {$path eq ""} break
   set end [lindex $path 0]
   # a clock swap moves other registers too: it may not lower the worst hold slack elsewhere
   set ::hold_now [sta::worst_slack -min]
   set best [round_best $path slower faster slower [list end_hold $end] [end_hold $end] \
     setup_kept clock_hold_kept]
+  if {$best eq "" && [info exists ::env(ECO_HOLD_PASS_OVER)] && $::env(ECO_HOLD_PASS_OVER)} {
+    dict set passed [get_full_name $end] 1
+    continue
+  }
   if {$best eq ""} break
   apply_swap $best
 }
-utl::info FLW 961 [format "eco: hold slack %.1f ps before, %.1f ps after %d threshold swaps; setup %.1f ps" \
-  $hold_before [sta::worst_slack -min] [expr {[llength $swaps] - $setup_swaps}] [sta::worst_slack -max]]
+utl::info FLW 961 [format "eco: hold slack %.1f ps before, %.1f ps after %d threshold swaps; setup %.1f ps; %d endpoints passed over" \
+  $hold_before [sta::worst_slack -min] [expr {[llength $swaps] - $setup_swaps}] [sta::worst_slack -max] [dict size $passed]]
 set channel [open $::env(RESULTS_DIR)/5_eco_swaps.tcl w]
 foreach swap $swaps {
   puts $channel [list swap {*}$swap]
