@@ -101,7 +101,8 @@ endef
 # with their own wires, sizes what is over a slew or capacitance limit, and routes those nets
 # again, and the swaps close what that moved. That second round runs once more (5_12 to 5_15) on
 # what the first left: it splits wide nets whose wire limits slew or setup, and gives the hold
-# misses that sign-off reads deeper than the flow's extraction their cells.
+# misses that sign-off reads deeper than the flow's extraction their cells. A last timing ECO
+# (5_16, 5_17) swaps on what that round's own ECO left.
 eco-top: route-top
 	$(TOP) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract
 	$(TOP) run RUN_SCRIPT=flow/akepa/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair
@@ -111,6 +112,8 @@ eco-top: route-top
 	$(TOP) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	$(call ELECTRICAL_ROUND,5_8,5_9,5_10,5_11)
 	$(call ELECTRICAL_ROUND,5_12,5_13,5_14,5_15)
+	$(TOP) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_16_eco
+	$(TOP) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_17_eco_apply
 
 final-top: eco-top
 	$(TOP) finish

@@ -44,6 +44,16 @@ proc faster {inst} {
   return [lindex [get_lib_cells -quiet */$swapped] 0]
 }
 
+# the next faster flavor of a cell: RVT goes to LVT, LVT to SLVT
+proc one_faster {inst} {
+  set name [get_property [get_lib_cells -of_objects $inst] name]
+  if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} swapped] == 0 &&
+      [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} swapped] == 0} {
+    return ""
+  }
+  return [lindex [get_lib_cells -quiet */$swapped] 0]
+}
+
 # the slower flavor of a cell: SLVT goes to LVT, LVT to RVT
 proc slower {inst} {
   set name [get_property [get_lib_cells -of_objects $inst] name]
@@ -243,7 +253,19 @@ proc hold_kept {} {
   }
   return 1
 }
-proc setup_kept {} { expr {[sta::worst_slack -max] >= $::setup_floor} }
+proc setup_misses {} {
+  llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
+}
+# With ECO_PASS_OVER = 1 a hold swap may not add an endpoint under zero setup either: on Q10e the
+# hold pass took west data inputs down to the worst setup slack, which a path that no swap mends
+# (w_valid into the ready register) held at -1.9 ps.
+proc setup_kept {} {
+  if {[sta::worst_slack -max] < $::setup_floor} { return 0 }
+  if {[info exists ::env(ECO_PASS_OVER)] && $::env(ECO_PASS_OVER)} {
+    return [expr {[setup_misses] <= $::setup_misses_now}]
+  }
+  return 1
+}
 proc clock_hold_kept {} { expr {[setup_kept] && [sta::worst_slack -min] >= $::hold_now} }
 
 set swaps {}
@@ -272,6 +294,57 @@ proc round_best {path data_flavor capture_flavor launch_flavor gain floor data_g
   return $best
 }
 
+# Slew first, where ECO_SLEW_TARGET is set: the driver of a load pin over the target takes a
+# faster flavor, one step at a time (RVT, LVT, SLVT), until no load pin of its nets is over, and keeps the flavor
+# that clears it; a driver that no flavor clears keeps its own. On Q10e three HB1xp67 hold cells
+# that drive SRAM data pins had been legalised about 49 um from their pins and read up to 363 ps.
+# The hold that a swap takes is given back, where it can be, by the hold pass below.
+if {[info exists ::env(ECO_SLEW_TARGET)]} {
+  set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  set slew_drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    if {[get_property $pin direction] eq "output"} {
+      lappend slew_drivers [get_full_name [get_cells -of_objects $pin]]
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] == 1 && [llength [get_cells -quiet -of_objects $driver]] == 1} {
+      lappend slew_drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  foreach name [lsort -unique $slew_drivers] {
+    set inst [get_cells $name]
+    set original [get_property [get_lib_cells -of_objects $inst] name]
+    set cleared 0
+    while {[set target [one_faster $inst]] ne ""} {
+      replace_cell $inst $target
+      if {[eco_cell_slew $inst] <= $::env(ECO_SLEW_TARGET)} {
+        set cleared 1
+        break
+      }
+    }
+    if {!$cleared} {
+      replace_cell $inst [lindex [get_lib_cells */$original] 0]
+      utl::info FLW 1018 [format "eco: %s over %.0f ps of slew with every faster flavor, kept" $name $::env(ECO_SLEW_TARGET)]
+      continue
+    }
+    set ::best_value [eco_cell_slew $inst]
+    lappend swaps [list $name [get_property [get_lib_cells -of_objects $inst] name]]
+    utl::info FLW 1012 [format "eco: %s to %s, %.1f ps of slew" {*}[lindex $swaps end] $::best_value]
+  }
+  set before [sta::worst_slack -max]
+  foreach corner $::env(CORNERS) {
+    dict set hold_floors $corner [expr {min($hold_margin, [corner_hold $corner])}]
+  }
+}
+
 # Setup: each round takes the worst path and swaps the one cell on it that gains most, among
 # the swaps that leave hold no worse than it was or than zero. Rounds stop at the margin, when no
 # swap gains, or after ECO_MINUTES.
@@ -293,13 +366,58 @@ for {set round 0} {$round < 200 && [clock seconds] < $deadline} {incr round} {
   if {$best eq ""} break
   apply_swap $best
 }
+# With ECO_PASS_OVER = 1 the rounds then go on past a worst endpoint that no swap mends: each takes
+# the worst of the other endpoints under zero and the swap that gains most there, among those that
+# leave the worst setup slack as it was, each corner's worst hold slack as it was and no more
+# endpoints under zero hold than there were. On Q10e the worst path (w_valid into the west ready
+# register) had no such swap, and eleven west data inputs under zero stayed as they were.
+set passed [dict create]
+proc hold_misses {} {
+  llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
+}
+proc corner_holds {} {
+  lmap corner $::env(CORNERS) { corner_hold $corner }
+}
+proc pass_kept {} {
+  if {[sta::worst_slack -max] < $::wns_now} { return 0 }
+  foreach now [corner_holds] before $::holds_now {
+    if {$now < $before} { return 0 }
+  }
+  expr {[hold_misses] <= $::misses_now}
+}
+proc setup_path {passed} {
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                  -sort_by_slack -slack_max 0] {
+    if {![dict exists $passed [get_full_name [get_property $path endpoint]]]} {
+      return [path_parts $path]
+    }
+  }
+  return ""
+}
+if {[info exists ::env(ECO_PASS_OVER)] && $::env(ECO_PASS_OVER)} {
+  for {set round 0} {$round < 200 && [clock seconds] < $deadline} {incr round} {
+    set path [setup_path $passed]
+    if {$path eq ""} break
+    set end [lindex $path 0]
+    set ::wns_now [sta::worst_slack -max]
+    set ::holds_now [corner_holds]
+    set ::misses_now [hold_misses]
+    set best [round_best $path faster slower faster [list end_setup $end] [end_setup $end] \
+      pass_kept pass_kept]
+    if {$best eq ""} {
+      dict set passed [get_full_name $end] 1
+      continue
+    }
+    apply_swap $best
+  }
+}
 set setup_swaps [llength $swaps]
-utl::info FLW 960 [format "eco: setup slack %.1f ps before, %.1f ps after %d threshold swaps" \
-  $before [sta::worst_slack -max] $setup_swaps]
+utl::info FLW 960 [format "eco: setup slack %.1f ps before, %.1f ps after %d threshold swaps; %d endpoints passed over" \
+  $before [sta::worst_slack -max] $setup_swaps [dict size $passed]]
 
 # Hold goes the other way: the slower flavor of a cell on the worst hold path delays it without
 # moving a wire. Each round keeps the swap that gains most at the path's endpoint, among those
-# that leave setup no worse than it was or than the margin. With ECO_HOLD_PASS_OVER = 1 an endpoint
+# that leave setup no worse than it was or than the margin. With ECO_PASS_OVER = 1 an endpoint
 # whose path no swap mends is passed over, and the rounds go on with the worst of the others (on
 # Q10d they stopped at the first such endpoint, with 60 west data inputs under zero at sign-off);
 # without it (the tile) the rounds stop there. Rounds stop at ECO_SWAP_HOLD_MARGIN, when every
@@ -315,8 +433,8 @@ proc hold_path {passed} {
 }
 set hold_before [sta::worst_slack -min]
 set setup_floor [expr {min($margin, [sta::worst_slack -max])}]
-set deadline [expr {[clock seconds] + 60 * $::env(ECO_MINUTES)}]
 set passed [dict create]
+set deadline [expr {[clock seconds] + 60 * $::env(ECO_MINUTES)}]
 for {set round 0} {$round < 400 && [clock seconds] < $deadline} {incr round} {
   if {[sta::worst_slack -min] >= $hold_margin} break
   set path [hold_path $passed]
@@ -324,9 +442,10 @@ for {set round 0} {$round < 400 && [clock seconds] < $deadline} {incr round} {
   set end [lindex $path 0]
   # a clock swap moves other registers too: it may not lower the worst hold slack elsewhere
   set ::hold_now [sta::worst_slack -min]
+  set ::setup_misses_now [setup_misses]
   set best [round_best $path slower faster slower [list end_hold $end] [end_hold $end] \
     setup_kept clock_hold_kept]
-  if {$best eq "" && [info exists ::env(ECO_HOLD_PASS_OVER)] && $::env(ECO_HOLD_PASS_OVER)} {
+  if {$best eq "" && [info exists ::env(ECO_PASS_OVER)] && $::env(ECO_PASS_OVER)} {
     dict set passed [get_full_name $end] 1
     continue
   }

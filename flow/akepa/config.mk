@@ -174,8 +174,8 @@ export ECO_SPLIT_BUFFER = BUFx6f_ASAP7_75t_L
 export ECO_LAST_HOLD_MARGIN = 4
 # the timing ECO's swaps keep hold at this slack (or where it already was) and its hold pass stops here
 export ECO_SWAP_HOLD_MARGIN = 2
-# and its hold pass passes over an endpoint that no swap mends, going on with the others
-export ECO_HOLD_PASS_OVER = 1
+# and its setup and hold passes pass over an endpoint that no swap mends, going on with the others
+export ECO_PASS_OVER = 1
 # each of its setup and hold passes stops after this many minutes
 export ECO_MINUTES = 20
 # The timing ECO swaps the flavor of clock buffers on the worst path's launch and capture clock
