@@ -157,3 +157,10 @@ rebuilds Q8:
   took the mended RTL to a GDS with these; the top's sign-off fails on slack (setup -2.3 ps at
   SS, hold -4.2 ps at FF) and slew at FF (7 pins up to 323.7 ps), as ``signoff/pending`` lists
   (``runs/top-q10d-clock-swaps.rst``).
+- A second electrical round on the routed top works to a slew target of 308 ps, splits a wide
+  net that no driver size clears, and splits the nets of setup paths whose far pin sits behind
+  a long wire (``flow/akepa/split_nets.tcl``); a last timing ECO takes drivers over that target to
+  faster flavors first and passes over endpoints that no swap mends. Runs Q10e and Q10f took
+  Q10d's database through them: the top's sign-off on Q10f passes the electrical check and fails
+  only on slack at the west stream inputs (setup -2.1 ps at SS on 5 endpoints, hold -4.6 ps at FF
+  on 39), which ``signoff/pending`` lists (``runs/top-q10e-net-splits.rst``).

@@ -117,6 +117,11 @@ Q10d  akepa      clock swaps             -10.3 (7)  n/m          -6.0   n/m     
 Q10d  akepa      electrical route        n/m        n/m          n/m    n/m      0     n/m      n/m          ``top-q10d-clock-swaps.rst``
 Q10d  akepa      GDS, swaps              -2.3 (7)   -4.4 (7)     -2.6   n/m      0     n/m      n/m          ``top-q10d-clock-swaps.rst``
 Q10d  akepa      GDS, SIGNOFF FAIL       -2.3 (2)   -4.8 (2)     -4.2   0        0     n/m      12,535 um2   ``top-q10d-clock-swaps.rst``
+Q10e  akepa      electrical route        n/m        n/m          n/m    n/m      0     n/m      n/m          ``top-q10e-net-splits.rst``
+Q10e  akepa      GDS, swaps              -1.9 (7)   n/m          -2.3   n/m      0     n/m      n/m          ``top-q10e-net-splits.rst``
+Q10e  akepa      GDS, SIGNOFF FAIL       -2.1 (2)   -14.9 (2)    -4.6   0        0     n/m      12,537 um2   ``top-q10e-net-splits.rst``
+Q10f  akepa      GDS, swaps              -1.9 (7)   n/m          -2.3   n/m      0     n/m      n/m          ``top-q10e-net-splits.rst``
+Q10f  akepa      GDS, SIGNOFF FAIL       -2.1 (2)   -4.7 (2)     -4.6   0        0     n/m      12,537 um2   ``top-q10e-net-splits.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a

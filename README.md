@@ -30,13 +30,20 @@ mended RTL has a signed tile (run T10, T9's figures) but no signed top. Run Q10 
 and its repair route goes through (commit 76a851c releases the nets whose wires reach a pin off its
 access points, the cause of DRT-1231). The routed repair's clock steps, which read the buffers they
 add without the wires that those drive, are now off; the timing ECO moves clock branches by
-threshold swaps of their buffers instead, and the electrical repair no longer crashes (run Q10d,
-`runs/top-q10d-clock-swaps.rst`). Q10d reaches a GDS with setup -2.3 ps at SS and hold -2.6 ps at
-FF in the flow's extraction; the west port paths (`w_valid` into the ready register, the west data
-inputs) leave threshold swaps little to trade between setup and hold, since their registers' clock
-shares one buffer with the reference pin of the port budgets. The top's sign-off on Q10d fails two
-checks, which stand in `signoff/pending`: slack (setup -2.3 ps at SS on 4 endpoints, hold -4.2 ps
-at FF on 60 west data inputs) and electrical (7 pins at FF up to 323.7 ps against 320 ps). The
+threshold swaps of their buffers instead (run Q10d, `runs/top-q10d-clock-swaps.rst`). A second
+electrical round splits wide nets whose own wire limits slew or setup and gives the hold misses
+that sign-off reads deeper than the flow's extraction their cells, and a last timing ECO swaps
+flavors for slew first and passes over endpoints that no swap mends (runs Q10e and Q10f,
+`runs/top-q10e-net-splits.rst`). The top's sign-off on Q10f passes every check but slack, which
+stands open in `signoff/pending`: setup -2.1 ps at SS on 5 endpoints and hold -4.6 ps at FF on 39,
+all of them west stream inputs (`w_valid` and `w_data` into the stream's registers). There, setup
+at SS and hold at FF fall on the same window: sign-off gives the port budgets' reference pin and
+the capturing register no common-path credit (sign-off's path reports on Q10d read 0.0 ps of reconvergence
+pessimism where the two clock paths share seven buffers), so the 5% derates on both clock paths
+(about 850 ps at SS) leave a window of a few picoseconds, and the kit's hold cells and threshold
+swaps, whose delay at SS is two to three times that at FF, trade one side for the other. A finer
+delay on each register's own branch (wire, or a cell shorter than the shortest hold cell) was
+not tried. The
 figures below for the top are those of Q8, whose RTL is the earlier one. Q10 is the first route of
 the clock tree built for 60 ps of slew (commit b911120). The hand-off now holds an IR report of
 each level and constraints with their port delays resolved, and flat timing also times setup across
