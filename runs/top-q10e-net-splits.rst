@@ -175,7 +175,10 @@ cells), ``make scan-shift-top SCAN_SHIFT_STAGE=final`` PASS (51,595 scan flops o
 measured), ``make operand-latency-top`` PASS (2 cycles a tile on 128 operands);
 ``make scan-shift-tile``, ``four-state-final`` (on Q10d's netlist), ``pin-order-check`` and
 ``pin-order-selftest`` passed earlier in the same session, and ``make ring-load`` failed on its
-figure as listed (4,156 and 4,178 cycles per chunk). The clock report, the layout self-test of
-flat timing and the comparison of rebuilt tile views with flat timing were not run on Q10f.
+figure as listed (4,156 and 4,178 cycles per chunk). ``make flat-timing`` with the SPEF of this sign-off run
+passed: loop slack +96.9 ps setup at SS and +46.8 ps hold at FF in every tile, across the
+boundaries setup at SS +236.7 ps (tile7 into the top) or more and hold at FF +7.9 ps (tile7 into
+the top) or more (``doc/loop_slack.rst``). The clock report, the layout self-test of flat timing
+and the comparison of rebuilt tile views with flat timing were not run on Q10f.
 
 Layout picture: ``akepa-q10f-route.png``.

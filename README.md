@@ -47,8 +47,9 @@ not tried. The
 figures below for the top are those of Q8, whose RTL is the earlier one. Q10 is the first route of
 the clock tree built for 60 ps of slew (commit b911120). The hand-off now holds an IR report of
 each level and constraints with their port delays resolved, and flat timing also times setup across
-the tile boundaries; on Q10d it passed (setup at SS +237.2 ps or more across every boundary,
-`doc/loop_slack.rst`, which now holds Q10d's figures, where the table below still gives Q8's). Open
+the tile boundaries; on Q10f it passed (setup at SS +236.7 ps or more across every boundary, hold
+at FF +7.9 ps from tile7 into the top, `doc/loop_slack.rst`, which holds Q10f's figures, where the
+table below still gives Q8's). Open
 items, with their figures, stand in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen as of commit 0358cf2. Later RTL changes need a reason from a
