@@ -172,6 +172,14 @@ export ECO_SPLIT_BUFFER = BUFx6f_ASAP7_75t_L
 # matched the flow's extraction to 0.1 ps on Q6, but read the west data inputs up to 1.7 ps worse at
 # FF on Q10d, where it chose the port budgets' reference pin at that corner alone.
 export ECO_LAST_HOLD_MARGIN = 4
+# It climbs this ladder of cells, from the shortest delay to the longest (by the kit's tables, 20 ps
+# of input slew into 1.5 fF: 13.2 to 37.2 ps at FF, 21.3 to 66.4 ps at SS). On Q10f sign-off left
+# 39 west data inputs under zero at FF; their registers' window between setup at SS and hold at FF
+# is narrow, and the shortest kit hold cell, HB1xp67 RVT (21.4 ps at FF, 40.3 ps at SS), costs 1.9
+# ps of SS delay for each ps of FF delay, where these SLVT cells cost 1.6 to 1.8 and come in steps of
+# 2 to 8 ps.
+export ECO_LAST_HOLD_CELLS = BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL \
+  HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
 # the timing ECO's swaps keep hold at this slack (or where it already was) and its hold pass stops here
 export ECO_SWAP_HOLD_MARGIN = 2
 # and its setup and hold passes pass over an endpoint that no swap mends, going on with the others

@@ -206,13 +206,16 @@ utl::info FLW 1017 "eco electrical: [llength $setup_split] nets split for setup;
 # Hold misses that the swaps could not mend get hold cells in front of their endpoints, routed
 # with the resized cells' nets. On Q6 one SS miss of -1.5 ps was left, a flop's output straight
 # into another flop, where a slower flavor of the launching flop would have cost setup elsewhere.
+# ECO_LAST_HOLD_CELLS, where set, is the ladder of cells that this step climbs, from the shortest
+# delay to the longest.
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
 set hold_margin $::env(ECO_LAST_HOLD_MARGIN)
 set ends [hold_ends $hold_margin]
 set branches [hold_branch_pins $ends $hold_margin $::env(ECO_SETUP_MARGIN)]
-set added [hold_in_front [concat $ends $branches] $hold_margin $::env(ECO_SETUP_MARGIN) eco_hold_last]
+set ladder [expr {[info exists ::env(ECO_LAST_HOLD_CELLS)] ? $::env(ECO_LAST_HOLD_CELLS) : {}}]
+set added [hold_in_front [concat $ends $branches] $hold_margin $::env(ECO_SETUP_MARGIN) eco_hold_last $ladder]
 utl::info FLW 1007 "eco electrical: $added hold cells in front of [llength $ends] endpoints under $hold_margin ps and [llength $branches] branch pins on their paths: [lrange [lmap pin $branches { get_full_name $pin }] 0 9]"
 
 # only the resized and new cells move; their nets lose their wires and are guided again, without

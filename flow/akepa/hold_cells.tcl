@@ -5,8 +5,17 @@
 # all endpoints at once, a step a pass, so that the timer updates once a pass. Sourced by the
 # repair after global routing and by the routed repair.
 
-# the kit's hold cells from the shortest delay to the longest
-proc hold_cell_masters {} {
+# the kit's hold cells from the shortest delay to the longest; a list of masters from the shortest
+# to the longest (a ladder of finer steps) stands in for them where one is given
+proc hold_cell_masters {{ladder {}}} {
+  if {[llength $ladder] > 0} {
+    foreach cell $ladder {
+      if {[llength [get_lib_cells -quiet */$cell]] == 0} {
+        utl::error FLW 1019 "hold cells: $cell is in no library"
+      }
+    }
+    return $ladder
+  }
   set cells {}
   foreach size {1 2 3 4} {
     if {[llength [get_lib_cells -quiet */HB${size}xp67_ASAP7_75t_R]] > 0} {
@@ -81,9 +90,10 @@ proc hold_branch_pins {ends margin setup_floor} {
 # one size longer, or a new shortest cell once the last is the longest, up to three cells. A step
 # that takes setup under the floor is taken back and ends that endpoint. insert_buffer is given the
 # cell's and the net's names, since without them it stopped with a segmentation fault. Returns the
-# number of cells added.
-proc hold_in_front {ends margin setup_floor prefix} {
-  set cells [hold_cell_masters]
+# number of cells added. ladder, where given, is the list of masters from the shortest delay to the
+# longest.
+proc hold_in_front {ends margin setup_floor prefix {ladder {}}} {
+  set cells [hold_cell_masters $ladder]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set chains [dict create]
   set active {}
