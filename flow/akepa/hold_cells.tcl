@@ -28,7 +28,9 @@ proc hold_cell_masters {{ladder {}}} {
   return $cells
 }
 
-# endpoints under the margin, leaving out the tiles' own inputs
+# endpoints under the margin, leaving out the tiles' own inputs and the output ports, which no
+# cell of the block drives alone (get_cells -of_objects stopped on the port pin of scan_out[33],
+# under 15 ps on the clock tree database of the mended RTL)
 proc hold_ends {margin {through {}}} {
   set arguments [list -path_delay min -slack_max $margin -group_path_count 100000 \
     -endpoint_path_count 1]
@@ -38,6 +40,7 @@ proc hold_ends {margin {through {}}} {
   set ends {}
   foreach path [find_timing_paths {*}$arguments] {
     set end [get_property $path endpoint]
+    if {[$end is_top_level_port]} continue
     set inst [get_cells -quiet -of_objects $end]
     if {[llength $inst] == 0 || [get_property $inst ref_name] eq "akepa_tile"} continue
     lappend ends $end
