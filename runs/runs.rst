@@ -122,6 +122,10 @@ Q10e  akepa      GDS, swaps              -1.9 (7)   n/m          -2.3   n/m     
 Q10e  akepa      GDS, SIGNOFF FAIL       -2.1 (2)   -14.9 (2)    -4.6   0        0     n/m      12,537 um2   ``top-q10e-net-splits.rst``
 Q10f  akepa      GDS, swaps              -1.9 (7)   n/m          -2.3   n/m      0     n/m      n/m          ``top-q10e-net-splits.rst``
 Q10f  akepa      GDS, SIGNOFF FAIL       -2.1 (2)   -4.7 (2)     -4.6   0        0     n/m      12,537 um2   ``top-q10e-net-splits.rst``
+T10c  akepa_tile GDS, SIGNOFF PASS       +5.6 (2)   0 (2)        +2.0   0        0     n/m      4,453 um2    ``top-q11-new-machine.rst``
+Q11   akepa      global route            n/m        n/m          n/m    0        n/m   n/m      n/m          ``top-q11-new-machine.rst``
+Q11   akepa      detailed route          n/m        n/m          n/m    0        0     n/m      n/m          ``top-q11-new-machine.rst``
+Q11   akepa      routed repair           -24.5 (6)  n/m          -20.2  n/m      n/m   n/m      n/m          ``top-q11-new-machine.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a

@@ -49,7 +49,11 @@ the clock tree built for 60 ps of slew (commit b911120). The hand-off now holds 
 each level and constraints with their port delays resolved, and flat timing also times setup across
 the tile boundaries; on Q10f it passed (setup at SS +236.7 ps or more across every boundary, hold
 at FF +7.9 ps from tile7 into the top, `doc/loop_slack.rst`, which holds Q10f's figures, where the
-table below still gives Q8's). Open
+table below still gives Q8's). On a new
+machine, `make signoff` from an empty build folder rebuilt the tile with T10's figures and SIGNOFF
+PASS (run T10c); its top, run Q11, which runs every ECO with the current settings from the start,
+was routed with no violation and had reached the routed repair's route when this was written
+(`runs/top-q11-new-machine.rst`); Q11 has no sign-off yet. Open
 items, with their figures, stand in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen as of commit 0358cf2. Later RTL changes need a reason from a
