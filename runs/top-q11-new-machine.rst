@@ -102,3 +102,6 @@ without setup room alone (``entries[1][108]``, ``entries[0][104]``, ``entries[1]
 refused a ladder with a cell that no library holds (FLW-1019). The trial first stopped in
 ``hold_ends`` on the output port ``scan_out[33]``, under the margin there; output ports are now
 left out (commit 7c89e26).
+
+Layout picture of Q11's first detailed route: ``akepa-q11-route.png`` (``scripts/layout_picture.py``
+on ``5_route.odb`` before the routed repair).
