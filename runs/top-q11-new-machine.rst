@@ -55,6 +55,16 @@ on it read and left::
     eco repair: 492 new or resized cells (21 of them placed anew), 0 removed; 826 nets touched,
       45 others given new guides
 
+Its detailed route, which keeps the untouched nets' wires (``flow/eco_route.sh``), went through in
+its first attempt, with no DRT-1231 stop, in 1 h 13 min at 14 threads (6,986, 1,957, 1,705, 79,
+23, 13, 9, 9 and 0 violations; 1,175,950 um of wire). The threshold swaps on it (5_4) read::
+
+    eco: setup slack -49.7 ps before, 2.0 ps after 33 threshold swaps; 0 endpoints passed over
+
+and their hold pass was running when this was written, at 20:15 UTC, six and a half hours after
+the start; the two electrical rounds, the last swaps, the final stage and the sign-off of the
+top had not run.
+
 Q10's routed repair had left setup +1.5 ps and hold -9.3 ps; its clock steps were on then (they
 are off since Q10d), so the two readings are not of the same repair. The threshold swaps and the
 electrical rounds that follow close what it leaves.

@@ -52,7 +52,7 @@ at FF +7.9 ps from tile7 into the top, `doc/loop_slack.rst`, which holds Q10f's 
 table below still gives Q8's). On a new
 machine, `make signoff` from an empty build folder rebuilt the tile with T10's figures and SIGNOFF
 PASS (run T10c); its top, run Q11, which runs every ECO with the current settings from the start,
-was routed with no violation and had reached the routed repair's route when this was written
+was routed with no violation, and so was its routed repair; its threshold swaps were running when this was written
 (`runs/top-q11-new-machine.rst`); Q11 has no sign-off yet. Open
 items, with their figures, stand in `signoff/pending`.
 
