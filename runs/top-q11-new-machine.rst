@@ -61,7 +61,7 @@ its first attempt, with no DRT-1231 stop, in 1 h 13 min at 14 threads (6,986, 1,
 
     eco: setup slack -49.7 ps before, 2.0 ps after 33 threshold swaps; 0 endpoints passed over
 
-and their hold pass was running when this was written, at 20:15 UTC, six and a half hours after
+and their hold pass was running when this was written, at 20:15 UTC, five and a half hours after
 the start; the two electrical rounds, the last swaps, the final stage and the sign-off of the
 top had not run.
 
