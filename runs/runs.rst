@@ -126,7 +126,7 @@ T10c  akepa_tile GDS, SIGNOFF PASS       +5.6 (2)   0 (2)        +2.0   0       
 Q11   akepa      global route            n/m        n/m          n/m    0        n/m   n/m      n/m          ``top-q11-new-machine.rst``
 Q11   akepa      detailed route          n/m        n/m          n/m    0        0     n/m      n/m          ``top-q11-new-machine.rst``
 Q11   akepa      routed repair           -24.5 (6)  n/m          -20.2  n/m      n/m   n/m      n/m          ``top-q11-new-machine.rst``
-Q11   akepa      repair route, setup     +2.0 (7)   n/m          n/m    n/m      0     n/m      n/m          ``top-q11-new-machine.rst``
+Q11   akepa      repair route, swaps     +2.0 (7)   n/m          -8.2   n/m      0     n/m      n/m          ``top-q11-new-machine.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a

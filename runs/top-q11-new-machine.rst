@@ -60,10 +60,12 @@ its first attempt, with no DRT-1231 stop, in 1 h 13 min at 14 threads (6,986, 1,
 23, 13, 9, 9 and 0 violations; 1,175,950 um of wire). The threshold swaps on it (5_4) read::
 
     eco: setup slack -49.7 ps before, 2.0 ps after 33 threshold swaps; 0 endpoints passed over
+    eco: hold slack -16.6 ps before, -8.2 ps after 39 threshold swaps; setup 2.0 ps;
+      5 endpoints passed over
 
-and their hold pass was running when this was written, at 20:15 UTC, five and a half hours after
-the start; the two electrical rounds, the last swaps, the final stage and the sign-off of the
-top had not run.
+The swaps were being applied when this was written, at 20:34 UTC, five hours and 50 minutes after
+the start; the two electrical rounds, whose hold step takes what the swaps leave, the last swaps,
+the final stage and the sign-off of the top had not run.
 
 Q10's routed repair had left setup +1.5 ps and hold -9.3 ps; its clock steps were on then (they
 are off since Q10d), so the two readings are not of the same repair. The threshold swaps and the
