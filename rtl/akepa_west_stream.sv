@@ -46,9 +46,11 @@ module akepa_west_stream (
     localparam logic [2:0] CHECKPOINT_ENTRIES = 3'd4;
 
     // input skid buffer
-    // w_data goes straight into the entries and w_ready comes from a register. Every beat is
-    // written into the next free entry while ready is high and is counted one cycle later, once
-    // the registered w_valid shows that it was really sent.
+    // Every w_data bit goes straight into one register of its own, and w_ready comes from a
+    // register. A beat is counted one cycle later, once the registered w_valid shows that it was
+    // really sent; it is then taken from the port register, or written into the next free entry
+    // when it is not taken in that cycle or older beats wait ahead of it.
+    logic [127:0] port_data;
     logic [127:0] entries [2];
     logic         write_pointer;
     logic         read_pointer;
@@ -62,32 +64,43 @@ module akepa_west_stream (
     logic [127:0] input_data;
     logic         ready_register;
     logic [27:0]  port_beats_left;
-    logic         port_beats_enough;
     logic         take;
 
     assign w_ready = ready_register & ~port_block;
 
     always_ff @(posedge clk) begin
+        port_data <= w_data;
+    end
+
+    always_ff @(posedge clk) begin
         for (int e = 0; e < 2; e++) begin
-            if (ready_register && ((write_pointer ^ input_commit) == e[0])) begin
-                entries[e] <= w_data;
+            if (input_commit && (write_pointer == e[0])) begin
+                entries[e] <= port_data;
             end
         end
     end
 
     assign input_commit = beat_seen && ready_seen;
     assign input_valid = (input_count != 2'd0) || input_commit;
-    assign input_data = entries[read_pointer];
+    assign input_data = (input_count == 2'd0) ? port_data : entries[read_pointer];
     assign input_count_next = input_count + {1'b0, input_commit} - {1'b0, input_pop};
 
     // The port counts the beats of the taken head itself, so the first beat of the next head
-    // waits for a take. Ready for the next cycle counts the beat that moves in this one, so
-    // w_valid reaches the ready register.
-    logic beat_moving;
+    // waits for a take. Ready for the next cycle counts the beat that moves in this one. Both
+    // outcomes are formed from registers, and w_valid only chooses between them in the last
+    // gate before the ready register; the keep attribute holds the two outcomes apart so that
+    // synthesis does not fold w_valid deeper into the logic.
+    logic beats_enough_still;
+    logic beats_enough_moved;
+    (* keep *) logic ready_if_still;
+    (* keep *) logic ready_if_valid;
 
-    assign beat_moving = w_valid && w_ready;
-    assign port_beats_enough = take || (|port_beats_left[27:2])
-                            || (port_beats_left[1:0] > {1'b0, input_commit} + {1'b0, beat_moving});
+    assign beats_enough_still = take || (|port_beats_left[27:2])
+                             || (port_beats_left[1:0] > {1'b0, input_commit});
+    assign beats_enough_moved = take || (|port_beats_left[27:2])
+                             || (port_beats_left[1:0] > {1'b0, input_commit} + 2'd1);
+    assign ready_if_still = (input_count_next <= 2'd1) && beats_enough_still;
+    assign ready_if_valid = w_ready ? ((input_count_next == 2'd0) && beats_enough_moved) : ready_if_still;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -104,7 +117,7 @@ module akepa_west_stream (
             write_pointer <= write_pointer ^ input_commit;
             read_pointer <= read_pointer ^ input_pop;
             input_count <= input_count_next;
-            ready_register <= (input_count_next + {1'b0, beat_moving} <= 2'd1) && port_beats_enough;
+            ready_register <= w_valid ? ready_if_valid : ready_if_still;
             if (take) begin
                 port_beats_left <= {pending_pairs, 12'd0};
             end else if (input_commit) begin

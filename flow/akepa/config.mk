@@ -115,7 +115,10 @@ export FLOW_SDC = flow/akepa.flow.sdc
 # lying between 5 and 20 ps, which the repair could not finish; 10 ps covers the mean move.
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10
-export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+# Hold cells of the flow's hold repairs, SLVT only: at the west inputs the data path
+# must fit under about 249 ps at SS and over about 123 ps at FF (run record top-q11-new-machine),
+# which SLVT hold cells meet at about 1.8 ps at SS per ps at FF and the RVT ones, at 2.1 to 2.9, do not.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
 
 # global route
 # The stock repair here spent 8 minutes on slew and 24 on timing, and was stopped with hold repair
