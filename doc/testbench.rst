@@ -47,6 +47,17 @@ find a leading one at bits 2 and 0. The generator fails unless the expected east
 Checks in every run
 -------------------
 
+West stream
+~~~~~~~~~~~
+
+Every west beat that moves is counted against the starts sent since the last core reset. A start
+counts once the header of its packet has been sent, for the ``4,096 M`` beats of its head, where
+``M`` is the pair count that the bench last wrote to the pending set, in the same packet or an
+earlier one. The run fails as soon as more beats have moved than the starts sent cover. The bound
+is exact when every start is carried out. A refused start or pair count write still counts, which
+only loosens the bound, as in the ring_meet, table and reset_sweep runs. A start that the reset
+sweep finds carried out across a core reset is not counted, and neither are the beats of its job.
+
 East stream
 ~~~~~~~~~~~
 
@@ -104,13 +115,19 @@ test         case       stimulus and checks
 workload     workload   Three heads of eight chunks with the table written once. A delay of
                         31 ring cycles between ``ring_out`` and the controller models the other
                         engines on the ring. Prints the figure below.
-west_stall   small      Two heads, the second start sent once the first has been taken. In the
+west_stall   small      Four heads, the second start sent once the first has been taken. In the
                         first head ``w_valid`` drops at random, for stretches of 200 to 700
                         cycles, before the first beat of every item and after an odd beat in
                         the middle of every item. In the second it is high in one cycle of
                         every 2, 4 or 6, with the period and phase drawn again at the first beat
                         of every item, so the last beat of the head must be taken from a source
-                        that is never valid twice in a row.
+                        that is never valid twice in a row. From the last beat of the second
+                        head on, ``w_valid`` is always high. The third and fourth starts are
+                        sent only after the last beat of the head before has moved, so the
+                        source holds the first beat of the next head while no start is queued.
+                        The status poll goes ahead of the boundary, so the third start leaves
+                        within one ring cycle of the last beat, and the fourth 200 to 2,199
+                        cycles after it. No beat may have moved when either start is sent.
 east_stall   small      ``e_ready`` is low before the first beat of every state (every 1,024
                         beats), twice inside every state, at random, and for stretches of 200 to
                         800 cycles.
@@ -187,7 +204,7 @@ sign-off list. The both_resets run starts from Verilator's random initial state.
 run          plusargs                                       time (s) result
 ============ ============================================== ======== ===============
 workload     ``+test=workload``                             0.7      pass, N = 3452
-west_stall   ``+test=west_stall +seed=1``                   0.3      pass
+west_stall   ``+test=west_stall +seed=1``                   0.5      pass
 east_stall   ``+test=east_stall +seed=2``                   0.2      pass
 core_reset   ``+test=core_reset +seed=3``                   0.2      pass
 ring_reset   ``+test=ring_reset +seed=4``                   0.1      pass
@@ -201,7 +218,8 @@ numerics     ``+test=numerics``                             0.4      pass
 table        ``+test=table``                                0.3      pass
 ============ ============================================== ======== ===============
 
-The twelve runs take about 7 s together. In the workload run the five table and start packets
+The twelve runs take about 7 s together. In the west_stall run the fourth start was sent 654
+cycles after the last beat of the third head. In the workload run the five table and start packets
 take 5,130 cycles from the first ring write to the first west beat, and the three heads then take
 3,238 cycles per chunk. In the reset sweep 25 starts were carried out, 65 were carried out and then
 cleared by the reset, and 10 were refused. Of the writes across a 120-cycle reset, all 43 starts
@@ -263,6 +281,16 @@ no other register bit of the unit can differ. The unit holds no sum wider than 2
 given no verdict in 30 minutes and smtbmc z3 none in 50. The proof ends in a counterexample when
 buffer 0 flags its read data after a write instead of a read
 (``make mutant-proof-read-pending-selftest``).
+
+Sign-off's mutant runs also left a survivor in the west stream unit, where the term
+``take || (|port_beats_left[27:2])`` of ``beats_enough_moved`` is stuck at 1. ``w_ready`` then
+stays high for one cycle after the last beat of a head has moved, so the first beat of the next
+head moves before its start has been taken. The runs missed it because every start was sent
+before the head ahead of it had ended. The west_stall run now fails on it at the first beat of the
+third head with ``west beat 8192 accepted beyond the 8192 beats of the starts sent``, and the
+other eleven runs pass on it. ``make mutant-bench-selftest`` builds the bench on this mutant
+(``beats_enough_moved`` in ``tests/unit/apply_mutant.py``) and passes only if the west_stall run
+fails on that check.
 
 Ring load run
 -------------

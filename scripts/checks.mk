@@ -64,6 +64,7 @@ checks-selftest:
 	python3 scripts/vt_share.py --selftest
 	python3 scripts/scan_shift.py tile place --selftest
 	CLOCK_SELFTEST=1 openroad -no_init -exit scripts/clock_report.tcl
+	$(MAKE) --no-print-directory mutant-bench-selftest
 
 # the same for checks that read routed layouts, run with the sign-off
 .PHONY: layout-checks-selftest

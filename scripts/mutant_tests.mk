@@ -1,4 +1,4 @@
-# sign-off survivors: a directed tile test for two, unit proofs for the other two
+# sign-off survivors: a directed tile test for two, unit proofs for two, the top bench for one
 .PHONY: mutant-tests mutant-tests-selftest mutant-proofs mutant-proofs-selftest mutant-proof-read-pending
 
 MUTANT_BUILD = build/mutant_tests
@@ -56,3 +56,15 @@ mutant-proofs-selftest:
 	cd tests/formal && sby -f core_reset_delay.sby -d ../../$(MUTANT_BUILD)/core_reset_delay_selftest selftest; \
 	  test $$? -eq 2
 	@echo "PASS: every proof fails on its bad input"
+
+# The bench reports a failure with exit status 0, so the failing line is checked instead.
+.PHONY: mutant-bench-selftest
+mutant-bench-selftest:
+	python3 tests/unit/apply_mutant.py beats_enough_moved $(MUTANT_BUILD)/beats_enough_moved
+	verilator --binary --timing -j 2 --top-module akepa_tb -Mdir $(MUTANT_BUILD)/bench_beats_enough_moved \
+	  -o akepa_tb tb/akepa_tb.sv tb/fakeram7_256x256.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
+	  $(MUTANT_BUILD)/beats_enough_moved/rtl/*.sv > $(MUTANT_BUILD)/bench_beats_enough_moved.log 2>&1
+	$(MUTANT_BUILD)/bench_beats_enough_moved/akepa_tb +test=west_stall +seed=1 +period_ns=0.8928 \
+	  | tee $(MUTANT_BUILD)/bench_beats_enough_moved.out
+	grep -q "^BENCH FAIL west beat .* beyond the" $(MUTANT_BUILD)/bench_beats_enough_moved.out
+	@echo "PASS: the west_stall run fails on mutant beats_enough_moved"

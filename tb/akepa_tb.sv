@@ -112,6 +112,11 @@ module akepa_tb;
     longint stream_progress_cycle = 0;
     longint last_reset_cycle = -1;
 
+    // west beats moved and beats covered by the starts sent, both since the last core reset
+    longint west_moved = 0;
+    longint west_granted = 0;
+    int written_pairs = 0;
+
     // cycle and reset edge counts
     longint clk_cycle = 0;
     longint ring_cycle = 0;
@@ -132,6 +137,7 @@ module akepa_tb;
     logic queue_pass [QUEUE_DEPTH];
     logic [15:0] queue_expect [QUEUE_DEPTH];
     logic queue_loose [QUEUE_DEPTH];
+    int queue_pairs [QUEUE_DEPTH];
     int queue_tail = 0;
     int next_packet = 0;
     logic [15:0] packet_buffer [18];
@@ -317,6 +323,8 @@ module akepa_tb;
                 west_stall = 0;
                 east_stall = 0;
                 last_reset_cycle = clk_cycle;
+                west_moved = 0;
+                west_granted = 0;
             end
             // while rst_n is low the inputs hold and nothing is counted, because the reset
             // discards the current job anyway
@@ -346,12 +354,12 @@ module akepa_tb;
         int mode;
 
         // west source
-        // mode 3 stalls through the first head and goes sparse after it
+        // mode 3 stalls through the first head, goes sparse in the second and is always valid after it
         west_random = advance(west_random);
         beat_valid = 1'b0;
         mode = west_mode;
         if (west_mode == 3) begin
-            mode = west_index < west_count ? 1 : 2;
+            mode = west_index < west_count ? 1 : west_index < 2 * west_count ? 2 : 0;
         end
         if (west_probe) begin
             beat_valid = 1'b1;
@@ -398,6 +406,16 @@ module akepa_tb;
             end
             if (last_start_cycle <= last_reset_cycle && !west_forced_open) begin
                 bench_fail($sformatf("west beat %0d accepted before any start was sent", west_index));
+            end
+
+            // A core reset clears the credit, so the beats of a start carried out across one are
+            // not counted.
+            if (!west_forced_open) begin
+                west_moved = west_moved + 1;
+                if (west_moved > west_granted) begin
+                    bench_fail($sformatf("west beat %0d accepted beyond the %0d beats of the starts sent (clk cycle %0d)",
+                                         west_index, west_granted, clk_cycle));
+                end
             end
             if (first_west_cycle < 0) begin
                 first_west_cycle = clk_cycle;
@@ -607,6 +625,7 @@ module akepa_tb;
                         end
                         if (queue_start[word]) begin
                             last_start_cycle = clk_cycle;
+                            west_granted = west_granted + longint'(PAIR_BEATS) * longint'(queue_pairs[word]);
                         end
                     end
                 end
@@ -634,6 +653,7 @@ module akepa_tb;
         queue_pass[entry] = pass;
         queue_expect[entry] = expect_word;
         queue_loose[entry] = 1'b0;
+        queue_pairs[entry] = 0;
         queue_tail = queue_tail + 1;
     endfunction
 
@@ -653,10 +673,20 @@ module akepa_tb;
         count = int'(packet_buffer[1][4:0]);
         start = write && address <= 'h41 && address + count > 'h41 && 'h41 - address + 2 < sent
             && packet_buffer['h41 - address + 2][0];
+
+        // A refused write still sets the pair count here, so a later start may be credited with
+        // more beats than the core takes. This only loosens the bound.
+        if (write && address <= 'h40 && address + count > 'h40 && 'h40 - address + 2 < sent) begin
+            written_pairs = int'(packet_buffer['h40 - address + 2]);
+        end
+
         // words past the count may come back in any form or not at all
         for (int i = 0; i < sent; i++) begin
             queue_push(1'b1, packet_buffer[i], id, i, i == sent - 1, write, start, allowed, 1'b0, 16'h0);
             queue_loose[(queue_tail - 1) % QUEUE_DEPTH] = i >= count + 2;
+            if (i == 0 && start) begin
+                queue_pairs[(queue_tail - 1) % QUEUE_DEPTH] = written_pairs;
+            end
         end
         for (int i = 0; i < gap; i++) begin
             queue_push(1'b0, 16'h0, id, 0, 1'b0, 1'b0, 1'b0, 16'h0, 1'b0, 16'h0);
@@ -1053,11 +1083,13 @@ module akepa_tb;
         final_check("after the last east beat");
     endtask
 
-    // the case twice, the second start sent once the first has been taken
-    task automatic run_two_heads();
+    // the case four times, the second start sent once the first has been taken and each later
+    // one only after the head before has left the west port
+    task automatic run_west_stall();
         logic [15:0] status;
         int id;
-        start_streams(2, 1'b1);
+        int delay;
+        start_streams(4, 1'b1);
         send_case_packets(1'b0);
         refreshed_status(status);
         while ((status & STATUS_QUEUED) != 16'h0) begin
@@ -1067,8 +1099,32 @@ module akepa_tb;
         wait_packet(id);
         wait_clear(STATUS_CROSSING, status);
         expect_status(status, STATUS_REFUSED, 16'h0, "second start");
+
+        // late starts
+        for (int head = 2; head < 4; head++) begin
+
+            // The status poll goes ahead of the head boundary, so the third start can follow the
+            // last beat within one ring cycle.
+            wait_clear(STATUS_CROSSING | STATUS_CORE_RESET, status);
+            while (west_index < head * west_count) begin
+                @(negedge clk);
+            end
+            test_random = advance(test_random);
+            delay = head == 2 ? 0 : 200 + pick(test_random, 2000);
+            repeat (delay) @(negedge clk);
+
+            // source still waiting on the first beat of the head
+            if (!w_valid || west_index != head * west_count) begin
+                bench_fail($sformatf("west beat %0d moved before the start of head %0d was sent", west_index, head));
+            end
+            $display("start of head %0d sent %0d clk cycles after the last beat of the head before", head, delay);
+            write_word(8'h41, 16'h0001, ALLOW_ACCEPTED, 1'b0, id);
+            wait_packet(id);
+            wait_clear(STATUS_CROSSING, status);
+            expect_status(status, STATUS_REFUSED, 16'h0, $sformatf("start of head %0d", head));
+        end
         wait_streams();
-        final_check("after two heads");
+        final_check("after four heads");
     endtask
 
     task automatic run_core_reset();
@@ -1694,7 +1750,7 @@ module akepa_tb;
             end else if (test_name == "ring_meet") begin
                 run_ring_meet();
             end else if (test_name == "west_stall") begin
-                run_two_heads();
+                run_west_stall();
             end else if (test_name == "workload" || test_name == "east_stall"
                          || test_name == "stall" || test_name == "numerics" || test_name == "table") begin
                 run_standard();

@@ -38,6 +38,11 @@ MUTANTS = {
          "assign busy = valid_west || valid_operand || valid_product",
          "assign busy = valid_west || (s == 2 ? 1'b0 : valid_operand) || valid_product"),
     ],
+    "beats_enough_moved": [
+        ("akepa_west_stream.sv",
+         "    assign beats_enough_moved = take || (|port_beats_left[27:2])",
+         "    assign beats_enough_moved = 1'b1"),
+    ],
     # not a sign-off mutant: buffer 0 flags its read data after a write instead of a read, for the
     # read_pending proof's self-test
     "read_pending_write": [
