@@ -1,10 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 
-# Make dates the flow's stages, and a fresh checkout dates every file anew. Tracked files whose
+# Make dates the flow's stages, and a fresh checkout dates every file anew. Files whose
 # content the build folder has seen get back the date they had then, so only a changed file is newer
 # than the results made before it changed.
 ifneq ($(shell python3 scripts/input_dates.py build/input_dates.json),ok)
-$(error scripts/input_dates.py could not date the tracked files)
+$(error scripts/input_dates.py could not date the checkout's files)
 endif
 
 # DONT_USE_CELLS must come from the command line, since the platform assigns it outright
@@ -34,7 +34,8 @@ all: place-tile place-top
 # Flow's own rules date each stage by the results before it and a few named scripts. A stage also
 # runs again where its result is older than the level's settings or a script that it reads.
 redo_after = @for input in $(3); do \
-  if [ $$input -nt $(1)/$(2) ]; then echo "$(2) is older than $$input"; rm -f $(1)/$(2); break; fi; done
+  if [ ! -e $$input ]; then echo "$$input is missing"; exit 1; fi; \
+  if [ -e $(1)/$(2) ] && [ $$input -nt $(1)/$(2) ]; then echo "$(2) is older than $$input"; rm $(1)/$(2); break; fi; done
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_util.tcl flow/connect_supplies.tcl
 TOP_CLOCK_SCRIPTS = flow/pre_cts.tcl flow/post_cts.tcl flow/akepa/clock_tree.tcl \
   flow/akepa/pre_tree_moves.tcl flow/akepa/clock_balance.tcl flow/akepa/gate_balance.tcl \

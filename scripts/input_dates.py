@@ -1,23 +1,27 @@
 #!/usr/bin/env python3
 # usage: scripts/input_dates.py MANIFEST
-# Gives each tracked file whose content the build folder has seen before the date that it had then,
-# and records the content and date of every other tracked file. The flow's stages are dated by make,
+# Gives each file of the checkout whose content the build folder has seen before the date that it
+# had then, and records the content and date of every other one. The flow's stages are dated by make,
 # so a fresh checkout of unchanged files leaves the build folder's results current, and a changed
 # file is newer than every result made before the change. Prints "ok" when done.
 
 import hashlib
 import json
 import os
-import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
+SKIPPED = {".git", "build", "__pycache__"}
 
 
-def tracked():
-    listing = subprocess.run(["git", "ls-files", "-z"], cwd=ROOT, capture_output=True, check=True)
-    return [name for name in listing.stdout.decode().split("\0") if name]
+def source_files():
+    for folder, folders, files in os.walk(ROOT):
+        folders[:] = [name for name in folders if name not in SKIPPED and not os.path.islink(os.path.join(folder, name))]
+        for name in files:
+            path = Path(folder) / name
+            if not path.is_symlink():
+                yield path.relative_to(ROOT).as_posix()
 
 
 def digest(path):
@@ -34,7 +38,7 @@ def main():
     manifest = ROOT / sys.argv[1]
     seen = json.loads(manifest.read_text()) if manifest.exists() else {}
 
-    for name in tracked():
+    for name in source_files():
         path = ROOT / name
         if path.is_symlink() or not path.is_file():
             continue
