@@ -46,10 +46,10 @@ module akepa_west_stream (
     localparam logic [2:0] CHECKPOINT_ENTRIES = 3'd4;
 
     // input skid buffer
-    // Every w_data bit goes straight into one register of its own, and w_ready comes from a
-    // register. A beat is counted one cycle later, once the registered w_valid shows that it was
-    // really sent; it is then taken from the port register, or written into the next free entry
-    // when it is not taken in that cycle or older beats wait ahead of it.
+    // Every w_data bit and w_valid go straight into registers of their own. A beat is counted one
+    // cycle later, once the registered w_valid shows that it was really sent; it is then taken
+    // from the port register, or written into the next free entry when it is not taken in that
+    // cycle or older beats wait ahead of it.
     logic [127:0] port_data;
     logic [127:0] entries [2];
     logic         write_pointer;
@@ -62,11 +62,15 @@ module akepa_west_stream (
     logic         input_pop;
     logic         input_valid;
     logic [127:0] input_data;
-    logic         ready_register;
+    logic         ready_moved;
+    logic         ready_still;
     logic [27:0]  port_beats_left;
     logic         take;
 
-    assign w_ready = ready_register & ~port_block;
+    // Ready for this cycle depends on whether a beat moved in the last one. Both outcomes are
+    // registered, and the registered w_valid chooses between them, so that w_valid reaches no
+    // logic on its way in.
+    assign w_ready = (beat_seen ? ready_moved : ready_still) & ~port_block;
 
     always_ff @(posedge clk) begin
         port_data <= w_data;
@@ -86,14 +90,11 @@ module akepa_west_stream (
     assign input_count_next = input_count + {1'b0, input_commit} - {1'b0, input_pop};
 
     // The port counts the beats of the taken head itself, so the first beat of the next head
-    // waits for a take. Ready for the next cycle counts the beat that moves in this one. Both
-    // outcomes are formed from registers, and w_valid only chooses between them in the last
-    // gate before the ready register; the keep attribute holds the two outcomes apart so that
-    // synthesis does not fold w_valid deeper into the logic.
+    // waits for a take. Ready for the next cycle counts the beat that moves in this one.
     logic beats_enough_still;
     logic beats_enough_moved;
-    (* keep *) logic ready_if_still;
-    (* keep *) logic ready_if_valid;
+    logic ready_if_still;
+    logic ready_if_valid;
 
     assign beats_enough_still = take || (|port_beats_left[27:2])
                              || (port_beats_left[1:0] > {1'b0, input_commit});
@@ -109,7 +110,8 @@ module akepa_west_stream (
             write_pointer <= 1'b0;
             read_pointer <= 1'b0;
             input_count <= 2'd0;
-            ready_register <= 1'b0;
+            ready_moved <= 1'b0;
+            ready_still <= 1'b0;
             port_beats_left <= 28'd0;
         end else begin
             beat_seen <= w_valid;
@@ -117,7 +119,8 @@ module akepa_west_stream (
             write_pointer <= write_pointer ^ input_commit;
             read_pointer <= read_pointer ^ input_pop;
             input_count <= input_count_next;
-            ready_register <= w_valid ? ready_if_valid : ready_if_still;
+            ready_moved <= ready_if_valid;
+            ready_still <= ready_if_still;
             if (take) begin
                 port_beats_left <= {pending_pairs, 12'd0};
             end else if (input_commit) begin
