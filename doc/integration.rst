@@ -78,6 +78,10 @@ ring inputs and outputs          8,000 ps           40% of the ring period
 ``rst_n``, ``ring_rst_n``        asynchronous       each enters through its own synchronizer
 =============================== ================== ==================================================
 
+Each of ``w_valid`` and the ``w_data`` bits goes straight into a register of its own. ``w_ready``
+is chosen between two registers by the registered ``w_valid`` and gated by the port block, so it
+leaves through a mux and an AND.
+
 Every input is driven by a BUFx4 and every output loads 5 fF in the constraints. The SRAM has a
 typical Liberty view only, so the top times the paths to and from its ten SRAMs at the slow and
 fast corners with that view derated by 10% each way, and its setup and hold figures on those paths

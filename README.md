@@ -12,49 +12,22 @@ ten 256x256 SRAMs. It is built on ASAP7 at 1.12 GHz with OpenROAD-flow-scripts.
 
 **Status.** The floorplan was revised at closure (specification, Floorplan): the tile is
 62.208 x 105.03 um and the top 816 x 204 um, with the SRAM groups at the two ends and the tile row
-between them. The tile gives SIGNOFF PASS, also under sign-off's release bars (run T9, setup
-+5.6 ps, hold +2.0 ps). The top, run Q8, is Q6's routed and repaired database taken through the
-sign-off ECO, whose electrical repair now routes the one wire-limited net on M7 over a tile
-(`runs/top-q8-signoff.rst`). Q8 passes every check of sign-off: setup +4.5 ps at SS, hold +0.36 ps
-at FF, every slew and capacitance limit, routing, drc, lvs, static IR drop (1.07%) and the
-outline goal (166,464 um2). Its release run gives SIGNOFF PASS at commit 202a887, as the tile's
-does (`runs/release-runs.rst`), and `signoff run --record` gives SIGNOFF PASS at commit 5bf903d
-with the same figures. Release 1.0 is described in `doc/release_notes.rst`.
+between them. The tile of the current RTL gives SIGNOFF PASS (run T10c at commit bac342e, setup
++5.6 ps, hold +2.0 ps, the figures of run T9).
 
-**What is still open.** Since Q8 and Q9 the RTL has changed (commit 35501be): the ring node now
-drops and refuses a write that it holds while it sees the core in reset, which it used to carry out
-after the reset, and the west stream's ready counts the beat that moves in the current cycle, so a
-source valid on every other cycle no longer hangs the block at the last beat of a head. The
-testbench's reset_sweep and west_stall runs fail on the RTL before that commit and pass on it. The
-mended RTL has a signed tile (run T10, T9's figures) but no signed top. Run Q10 routes it cleanly,
-and its repair route goes through (commit 76a851c releases the nets whose wires reach a pin off its
-access points, the cause of DRT-1231). The routed repair's clock steps, which read the buffers they
-add without the wires that those drive, are now off; the timing ECO moves clock branches by
-threshold swaps of their buffers instead (run Q10d, `runs/top-q10d-clock-swaps.rst`). A second
-electrical round splits wide nets whose own wire limits slew or setup and gives the hold misses
-that sign-off reads deeper than the flow's extraction their cells, and a last timing ECO swaps
-flavors for slew first and passes over endpoints that no swap mends (runs Q10e and Q10f,
-`runs/top-q10e-net-splits.rst`). The top's sign-off on Q10f passes every check but slack, which
-stands open in `signoff/pending`: setup -2.1 ps at SS on 5 endpoints and hold -4.6 ps at FF on 39,
-all of them west stream inputs (`w_valid` and `w_data` into the stream's registers). There, setup
-at SS and hold at FF fall on the same window: sign-off gives the port budgets' reference pin and
-the capturing register no common-path credit (sign-off's path reports on Q10d read 0.0 ps of reconvergence
-pessimism where the two clock paths share seven buffers), so the 5% derates on both clock paths
-(about 850 ps at SS) leave a window of a few picoseconds, and the kit's hold cells and threshold
-swaps, whose delay at SS is two to three times that at FF, trade one side for the other. A finer
-delay on each register's own branch (wire, or a cell shorter than the shortest hold cell) was
-not tried. The
-figures below for the top are those of Q8, whose RTL is the earlier one. Q10 is the first route of
-the clock tree built for 60 ps of slew (commit b911120). The hand-off now holds an IR report of
-each level and constraints with their port delays resolved, and flat timing also times setup across
-the tile boundaries; on Q10f it passed (setup at SS +236.7 ps or more across every boundary, hold
-at FF +7.9 ps from tile7 into the top, `doc/loop_slack.rst`, which holds Q10f's figures, where the
-table below still gives Q8's). On a new
-machine, `make signoff` from an empty build folder rebuilt the tile with T10's figures and SIGNOFF
-PASS (run T10c); its top, run Q11, which runs every ECO with the current settings from the start,
-was routed with no violation, and so was its routed repair; its threshold swaps were running when this was written
-(`runs/top-q11-new-machine.rst`); Q11 has no sign-off yet. Open
-items, with their figures, stand in `signoff/pending`.
+The last top that gives SIGNOFF PASS is of the RTL before commit 35501be, which mends a ring write
+carried out after a core reset and a west stream that hung at the last beat of a head. That top is
+run Q8, released at commit 202a887 and recorded by `signoff run --record` at commit 5bf903d, and
+its figures are those in the table below; run Q9, rebuilt by the flow of commit bea2d5d, also
+passes. No top of the mended RTL is signed off. The last one finished, run Q10f (the flow of commit
+4e58b36), passes every check of the top's sign-off but slack: setup -2.1 ps at SS on 5 endpoints and
+hold -4.6 ps at FF on 39, all of them west stream inputs. There setup at SS and hold at FF fall on one
+window, because sign-off gives the port budgets' reference pin and the capturing register no
+common-path credit. The west stream now takes every `w_data` bit into a register of its own and
+`w_valid` only into the last gate before its ready register, and the top's hold repairs use SLVT
+hold cells only. Run Q12 builds that design from an empty build folder
+(`runs/top-q12-port-registers.rst`); it had not reached sign-off when this was written. Open items
+stand in `signoff/pending`, each with its figure.
 
 **RTL freeze.** The RTL is frozen as of commit 0358cf2. Later RTL changes need a reason from a
 report, a review or a failing test; commit 35501be mends two faults that testbench runs show.
@@ -127,5 +100,16 @@ committed pin order in `signoff/pins/` equal to the built one, runs the project'
 routed netlists (flat timing, scan shift, clock report, four-state, operand latency, threshold
 share, the count of nets across the tile row, the ring-load run) and writes the stage times to
 `build/signoff/stage_times.txt`. It takes hours and runs outside continuous integration.
+
+A fresh checkout dates every file anew. As the Makefile is read, `scripts/input_dates.py` gives
+each file of the checkout whose content the build folder has already seen the date that it had then
+(`build/input_dates.json`), so a stage runs again only where the content of its inputs changed.
+Each ORFS stage also runs again where its first result is older than the level's `config.mk` or a
+hook script that it reads. The ECO steps after the detailed route, which the flow's own rules do not
+date, run through `scripts/step.py`: a step is kept where its marker holds the same command and is
+newer than the step before it and its scripts, and a step that runs again starts from the databases
+that the step before it saved. `make signoff` on a build folder that a stopped run left therefore
+goes on from the step that stopped. The top's ECO settings are in `flow/akepa/eco.mk`, so a change
+there runs the ECO steps again and not the whole top.
 
 Open items stand in `signoff/pending`, each with its figure.
