@@ -37,7 +37,7 @@ redo_after = @for input in $(3); do \
   if [ ! -e $$input ]; then echo "$$input is missing"; exit 1; fi; \
   if [ -e $(1)/$(2) ] && [ $$input -nt $(1)/$(2) ]; then echo "$(2) is older than $$input"; rm $(1)/$(2); break; fi; done
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_util.tcl flow/connect_supplies.tcl
-TOP_CLOCK_SCRIPTS = flow/pre_cts.tcl flow/post_cts.tcl flow/akepa/clock_tree.tcl \
+TOP_CLOCK_SCRIPTS = flow/pre_cts.tcl flow/akepa/clock_tree.tcl \
   flow/akepa/pre_tree_moves.tcl flow/akepa/clock_balance.tcl flow/akepa/gate_balance.tcl \
   flow/akepa/port_balance.tcl
 TOP_GRT_SCRIPTS = flow/akepa/grt_layers.tcl flow/akepa/grt_adjust.tcl flow/akepa/long_wires.tcl \

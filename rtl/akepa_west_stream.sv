@@ -72,8 +72,11 @@ module akepa_west_stream (
     // logic on its way in.
     assign w_ready = (beat_seen ? ready_moved : ready_still) & ~port_block;
 
+    // Neither port register is reset: ready_seen and both ready outcomes are, and they mask
+    // whatever beat_seen holds.
     always_ff @(posedge clk) begin
         port_data <= w_data;
+        beat_seen <= w_valid;
     end
 
     always_ff @(posedge clk) begin
@@ -105,7 +108,6 @@ module akepa_west_stream (
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            beat_seen <= 1'b0;
             ready_seen <= 1'b0;
             write_pointer <= 1'b0;
             read_pointer <= 1'b0;
@@ -114,7 +116,6 @@ module akepa_west_stream (
             ready_still <= 1'b0;
             port_beats_left <= 28'd0;
         end else begin
-            beat_seen <= w_valid;
             ready_seen <= w_ready;
             write_pointer <= write_pointer ^ input_commit;
             read_pointer <= read_pointer ^ input_pop;

@@ -551,4 +551,17 @@ detailed_placement -incremental
 estimate_parasitics -placement
 utl::info FLW 954 "clock balance: tiles led by [format %.1f $start] ps beyond their $tile_insertion ps, [format %.1f [tile_lead]] ps after $stages delay stages"
 
-source [file join [file dirname [info script]] .. post_cts.tcl]
+# port budgets count from the built tree, so the constraints are read again before repair
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+set_dont_use [get_lib_cells $::env(HOLD_BARRED_CELLS)]
+repair_timing_helper -hold
+unset_dont_use [get_lib_cells $::env(HOLD_BARRED_CELLS)]
+detailed_placement
+
+# the tree as built, with placement parasitics
+report_clock_latency > $::env(REPORTS_DIR)/4_clock_latency.txt

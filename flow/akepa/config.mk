@@ -119,6 +119,9 @@ export HOLD_SLACK_MARGIN = 10
 # must fit under about 249 ps at SS and over about 123 ps at FF (run record top-q11-new-machine),
 # which SLVT hold cells meet at about 1.8 ps at SS per ps at FF and the RVT ones, at 2.1 to 2.9, do not.
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
+# Nor may they pad with RVT or LVT buffers: at the clock tree of run Q12a the repair built every
+# west data path of six BUFx2 RVT, at 2.6 ps at SS per ps at FF on their light loads.
+export HOLD_BARRED_CELLS = BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L
 
 # global route
 # The stock repair here spent 8 minutes on slew and 24 on timing, and was stopped with hold repair

@@ -295,8 +295,10 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
+set_dont_use [get_lib_cells $::env(HOLD_BARRED_CELLS)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
   -max_iterations 600
+unset_dont_use [get_lib_cells $::env(HOLD_BARRED_CELLS)]
 worst_hold
 set ends [hold_ends $::env(ECO_HOLD_MARGIN)]
 set added [hold_in_front $ends $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) eco_hold_end]

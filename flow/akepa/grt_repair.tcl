@@ -19,7 +19,9 @@ if {[info exists ::env(HOLD_DELAY_CELLS)]} {
 # The hold repair stops after 450 iterations: in P12 it had brought hold TNS from
 # -5,659.9 ps to -560.3 ps by its 370th iteration and then added a buffer an iteration for 500 more
 # without changing it, the rest being paths whose setup leaves no room.
+set_dont_use [get_lib_cells $::env(HOLD_BARRED_CELLS)]
 repair_timing_helper -hold -max_iterations 450
+unset_dont_use [get_lib_cells $::env(HOLD_BARRED_CELLS)]
 
 # New and resized cells legalised, their nets routed again, resistance-aware like the first
 # route: without it the nets the repair touched took the thin layers, and setup went from the
