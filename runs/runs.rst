@@ -127,6 +127,9 @@ Q11   akepa      global route            n/m        n/m          n/m    0       
 Q11   akepa      detailed route          n/m        n/m          n/m    0        0     n/m      n/m          ``top-q11-new-machine.rst``
 Q11   akepa      routed repair           -24.5 (6)  n/m          -20.2  n/m      n/m   n/m      n/m          ``top-q11-new-machine.rst``
 Q11   akepa      repair route, swaps     +2.0 (7)   n/m          -8.2   n/m      0     n/m      n/m          ``top-q11-new-machine.rst``
+T10d  akepa_tile GDS, SIGNOFF PASS       +5.6 (2)   0 (2)        +2.0   0        0     n/m      4,453 um2    ``top-q12-port-registers.rst``
+Q12a  akepa      clock tree, west ports  -62.1 (9)  n/m          -3.6   n/m      n/m   n/m      n/m          ``top-q12-port-registers.rst``
+Q12b  akepa      clock tree, west ports  -89.0 (9)  n/m          +6.5   n/m      n/m   n/m      n/m          ``top-q12-port-registers.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a
@@ -140,6 +143,9 @@ try overflowed, its other two were stopped in the hold repair. P9w is a study of
 router's count, and sign-off's deck judged none of its markers (``tile-clock-tree-and-route.rst``).
 
 (8) Hold is sign-off's worst, at SS; hold at FF was +0.6 ps.
+
+(9) The west inputs alone, read outside the flow on the clock tree database with placement
+parasitics and the port budgets after the tree; hold at FF.
 
 (6) The routed repair's own reading, with the flow's extraction and the cells that it added read
 without wire. (7) The flow's extraction of the routed database, before the routed repair or after the threshold swaps; hold at FF.

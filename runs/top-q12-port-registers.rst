@@ -18,7 +18,10 @@ What changed
 - ``w_valid`` goes straight into its port register (``beat_seen``); the ready outcome for a moved
   beat and the one for none are registered apart, and ``beat_seen`` chooses between them ahead of
   ``w_ready`` (commit 025d508, after the first attempt below). This is the same function cycle for
-  cycle, so every west input now ends at a register of its own.
+  cycle, so every west input now ends at a register of its own. ``beat_seen`` has no reset, since
+  ``ready_seen`` and both outcomes are reset and mask it (commit ff87d07).
+- The top's hold repairs, at the tree, after global routing and in the routed repair, may not pad
+  with RVT or LVT buffers (``HOLD_BARRED_CELLS``, commit ff87d07, after the second attempt).
 - ``make`` redates unchanged files to the dates the build folder saw, runs the ECO steps through
   ``scripts/step.py`` with a marker and saved databases for each, and runs an ORFS stage again
   where the level's settings or a hook script are newer than its result (commits a89482a and
@@ -68,9 +71,63 @@ later.
 The ``w_valid`` miss had another cause. The ready register and its select logic were placed far
 from the west pin, behind two buffers and about 70 ps of wire, and ``w_valid`` then passed an
 inverter, two ANDs and an AO21 (120 ps). Q12a was stopped in global routing and the ready logic
-moved behind the register (commit 025d508). Q12 is the run of that commit.
+moved behind the register (commit 025d508).
 
-Q12
----
+The second attempt (Q12b) at the clock tree
+-------------------------------------------
 
-Not yet read.
+Q12b, commit 025d508, was read the same way:
+
+========================================= ================ ================
+west input                                setup at SS      hold at FF
+========================================= ================ ================
+``w_data`` into ``port_data``             -37.1 ps (48)    +6.5 ps
+``w_valid`` into ``beat_seen``            -89.0 ps (1)     +160.4 ps
+========================================= ================ ================
+
+Its tree placed the reference pin at ``east_end.pair_exponents[60]/CLK``, 1,119.7 ps at SS against
+987.4 ps in Q12a, and the port registers' clock 210.3 ps before it at SS, derates included. The
+``w_data`` paths again held six BUFx2 RVT each (230.4 ps at SS on the worst), so hold at FF had
+room and setup at SS had none. ``w_valid`` now reached one register, but that register was placed
+away from the pin: its input buffer (BUFx2, LVT) drove 13.2 fF at 86.7 ps of slew into a
+placement buffer and another wire, and the AND of the register's synchronous reset followed
+(223.5 ps in all). Q12b was stopped at the start of global routing. Both causes are mended in
+commit ff87d07, which Q12 runs.
+
+Q12 at the clock tree
+---------------------
+
+Q12, commit ff87d07, read the same way at its clock tree:
+
+========================================= ================ ================
+west input                                setup at SS      hold at FF
+========================================= ================ ================
+``w_data`` into ``port_data``             -17.6 ps (29)    -31.1 ps (103)
+``w_valid`` into ``beat_seen``            -30.5 ps (1)     +108.8 ps
+========================================= ================ ================
+
+The hold repair now padded with HB4xp67 SLVT and left 103 data inputs under zero at FF, since
+setup at SS had no room for more. The reference pin was ``west_end.stream.entries[0][80]/CLK``,
+behind a clock gate; the port registers' clock came 129.7 ps before it at SS and 118.4 ps after it
+at FF, derates included, so a path from a west pin had to fit under 270.7 ps at SS and over
+120.7 ps at FF, a ratio of 2.24. Without derates the register's clock came 28 ps before the
+reference at SS and 49 ps after it at FF: its branch runs 1.40 times slower at SS than at FF, the
+reference pin's 1.54 times, so the 5% derates on about 1 ns of clock and this difference in the
+branches together set the window.
+
+Across the trees so far the window allowed 2.02 (Q11), 2.99 (Q12a) and 2.24 (Q12). The kit's
+tables, read at 20 ps of input slew at SS and 10 ps at FF, the slower edge at SS against the faster
+at FF, with the 5% derates, give the cost of a padding cell in ps at SS for each ps at FF:
+
+=================== ============= ============= =============
+cell                SLVT          LVT           RVT
+=================== ============= ============= =============
+BUFx2, BUFx3        2.14 to 2.17  2.29 to 2.33  2.49 to 2.53
+BUFx4               2.06          2.26          2.54
+HB1xp67 to HB4xp67  2.14 to 2.36  2.26 to 2.64  2.45 to 2.99
+=================== ============= ============= =============
+
+So no choice of padding cell closes the west inputs on a tree like Q11's, and on Q12's only the
+SLVT buffers fit, with little to spare for the input buffer and the wire. The window is set by
+where the port registers' clock sits against the reference pin at each corner, and that varies
+from tree to tree; the tree is where it must be fixed. Q12's own stages go on from here.

@@ -25,9 +25,12 @@ hold -4.6 ps at FF on 39, all of them west stream inputs. There setup at SS and 
 window, because sign-off gives the port budgets' reference pin and the capturing register no
 common-path credit. The west stream now takes every `w_data` bit into a register of its own and
 `w_valid` only into the last gate before its ready register, and the top's hold repairs use SLVT
-hold cells only. Run Q12 builds that design from an empty build folder
-(`runs/top-q12-port-registers.rst`); it had not reached sign-off when this was written. Open items
-stand in `signoff/pending`, each with its figure.
+hold cells only. Run Q12 (commit ff87d07) builds that design from an empty build folder
+(`runs/top-q12-port-registers.rst`) and has no sign-off yet. At its clock tree the west inputs
+already missed (setup -17.6 ps at SS, hold -31.1 ps at FF, placement parasitics): where the port
+registers' clock sits against the port budgets' reference pin, a data path from a west pin may
+cost at most 2.24 ps at SS for each ps at FF, and the kit's padding cells cost 2.06 to 2.99. Open
+items stand in `signoff/pending`, each with its figure.
 
 **RTL freeze.** The RTL is frozen as of commit 0358cf2. Later RTL changes need a reason from a
 report, a review or a failing test; commit 35501be mends two faults that testbench runs show.
