@@ -130,4 +130,9 @@ HB1xp67 to HB4xp67  2.14 to 2.36  2.26 to 2.64  2.45 to 2.99
 So no choice of padding cell closes the west inputs on a tree like Q11's, and on Q12's only the
 SLVT buffers fit, with little to spare for the input buffer and the wire. The window is set by
 where the port registers' clock sits against the reference pin at each corner, and that varies
-from tree to tree; the tree is where it must be fixed. Q12's own stages go on from here.
+from tree to tree; the tree is where it must be fixed. A trial on Q12's tree database, outside the
+flow, swapped the four buffers that clock only the worst setup input's port registers from LVT to
+RVT: the setup misses at SS fell from 29 to 2 (worst -16.7 ps), and hold at FF went from -31.1 to
+-45.2 ps on 105 endpoints. Clocking the branch later at both corners trades one side for the other,
+as the padding does; the branch must instead change how its delay at SS compares with its delay at
+FF. Q12's own stages go on from here.

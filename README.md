@@ -78,7 +78,7 @@ What is in the repository
 | `tb/`, `tests/` | top-level testbench, test cases (generated), unit tests, own check benches |
 | `flow/` | constraints by mode, synthesis, scan, floorplan, power grid and placement scripts |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations for both levels |
-| `scripts/` | floorplan and scan check, four-state, operand-latency, threshold-voltage, scan-data proof, scan shift, flat timing, clock and row-crossing checks, hand-off views and pin order |
+| `scripts/` | floorplan and scan check, four-state, operand-latency, threshold-voltage, scan-data proof, scan shift, flat timing, clock and row-crossing checks, hand-off views and pin order, the build's input dates and ECO step runner |
 | `runs/` | the run table and a record of each run that decided something |
 
 Tools and test command
