@@ -130,6 +130,9 @@ Q11   akepa      repair route, swaps     +2.0 (7)   n/m          -8.2   n/m     
 T10d  akepa_tile GDS, SIGNOFF PASS       +5.6 (2)   0 (2)        +2.0   0        0     n/m      4,453 um2    ``top-q12-port-registers.rst``
 Q12a  akepa      clock tree, west ports  -62.1 (9)  n/m          -3.6   n/m      n/m   n/m      n/m          ``top-q12-port-registers.rst``
 Q12b  akepa      clock tree, west ports  -89.0 (9)  n/m          +6.5   n/m      n/m   n/m      n/m          ``top-q12-port-registers.rst``
+Q12   akepa      clock tree, west ports  -30.5 (9)  n/m          -31.1  n/m      n/m   n/m      n/m          ``top-q12-port-registers.rst``
+Q12   akepa      global route            -0.1 (4)   -0.1 (4)     -0.4   0        n/m   n/m      n/m          ``top-q12-port-registers.rst``
+Q12   akepa      global route, west      +0.5 (10)  n/m          -0.4   n/m      n/m   n/m      n/m          ``top-q12-port-registers.rst``
 ===== ========== ======================= ========== ============ ====== ======== ===== ======== ============ ==============================
 
 (1) After the clock tree, with placement parasitics; T6 is the second tree of that run, at a
@@ -146,6 +149,7 @@ router's count, and sign-off's deck judged none of its markers (``tile-clock-tre
 
 (9) The west inputs alone, read outside the flow on the clock tree database with placement
 parasitics and the port budgets after the tree; hold at FF.
+(10) The same on the global route database with global-route parasitics.
 
 (6) The routed repair's own reading, with the flow's extraction and the cells that it added read
 without wire. (7) The flow's extraction of the routed database, before the routed repair or after the threshold swaps; hold at FF.

@@ -110,7 +110,11 @@ The hold repair now padded with HB4xp67 SLVT and left 103 data inputs under zero
 setup at SS had no room for more. The reference pin was ``west_end.stream.entries[0][80]/CLK``,
 behind a clock gate; the port registers' clock came 129.7 ps before it at SS and 118.4 ps after it
 at FF, derates included, so a path from a west pin had to fit under 270.7 ps at SS and over
-120.7 ps at FF, a ratio of 2.24. Without derates the register's clock came 28 ps before the
+120.7 ps at FF, a ratio of 2.24. The two clock paths share every buffer from the clock port to
+``clock_end_west``; at its output the reference path arrives at 592.2 ps (late, SS) and the
+register's at 511.8 ps (early, SS), and 369.4 ps against 425.5 ps at FF, so 80.4 ps of the offset
+at SS and 56.1 ps at FF lie on the shared path, which sign-off's reports credit with 0.0 ps of
+reconvergence pessimism. Without derates the register's clock came 28 ps before the
 reference at SS and 49 ps after it at FF: its branch runs 1.40 times slower at SS than at FF, the
 reference pin's 1.54 times, so the 5% derates on about 1 ns of clock and this difference in the
 branches together set the window.
@@ -135,4 +139,26 @@ flow, swapped the four buffers that clock only the worst setup input's port regi
 RVT: the setup misses at SS fell from 29 to 2 (worst -16.7 ps), and hold at FF went from -31.1 to
 -45.2 ps on 105 endpoints. Clocking the branch later at both corners trades one side for the other,
 as the padding does; the branch must instead change how its delay at SS compares with its delay at
-FF. Q12's own stages go on from here.
+FF.
+
+Q12 at global routing
+---------------------
+
+Global routing and its repair took 39 min 29 s with no overflow (14.45% of the routing resources
+used, 1,355,279 um of global route). The setup repair ended at +5.8 ps against its 15 ps margin,
+after removing 31 buffers, and the hold repair added 106 SLVT hold buffers, then the flow's own
+hold step 68 hold cells in front of 110 endpoints under 10 ps. The flow's report at the end of the
+stage::
+
+    worst slack max -0.1
+    worst slack min -0.4
+    tns max -0.1
+
+Read outside the flow with global-route parasitics, the west inputs came out far better than at the
+tree: ``w_data`` setup +0.5 ps at SS and hold -0.4 ps at FF (one endpoint, ``port_data[46]``),
+``w_valid`` +68.0 ps and +27.1 ps. The repair had room at the west inputs once the routed tree and
+the global-route parasitics replaced the estimates. The detailed route started at 03:46 UTC, at 14
+threads, and was running when this was written.
+
+Layout picture of Q12's global route database: ``akepa-q12-grt.png``
+(``scripts/layout_picture.py`` on ``5_1_grt.odb``).
