@@ -26,11 +26,12 @@ window, because sign-off gives the port budgets' reference pin and the capturing
 common-path credit. The west stream now takes every `w_data` bit into a register of its own and
 `w_valid` only into the last gate before its ready register, and the top's hold repairs use SLVT
 hold cells only. Run Q12 (commit ff87d07) builds that design from an empty build folder
-(`runs/top-q12-port-registers.rst`) and has no sign-off yet. At its clock tree the west inputs
-already missed (setup -17.6 ps at SS, hold -31.1 ps at FF, placement parasitics): where the port
+(`runs/top-q12-port-registers.rst`) and has no sign-off yet. After global routing the flow read
+setup -0.1 ps and hold -0.4 ps, and the west inputs +0.5 ps and -0.4 ps; its detailed route was
+running when this was written. The west inputs stay the top's tightest paths: where the port
 registers' clock sits against the port budgets' reference pin, a data path from a west pin may
-cost at most 2.24 ps at SS for each ps at FF, and the kit's padding cells cost 2.06 to 2.99. Open
-items stand in `signoff/pending`, each with its figure.
+cost at most 2.24 ps at SS for each ps at FF on Q12's tree, and the kit's padding cells cost 2.06
+to 2.99. Open items stand in `signoff/pending`, each with its figure.
 
 **RTL freeze.** The RTL is frozen as of commit 0358cf2. Later RTL changes need a reason from a
 report, a review or a failing test; commit 35501be mends two faults that testbench runs show.
