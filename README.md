@@ -12,8 +12,8 @@ ten 256x256 SRAMs. It is built on ASAP7 at 1.12 GHz with OpenROAD-flow-scripts.
 
 **Status.** The floorplan was revised at closure (specification, Floorplan): the tile is
 62.208 x 105.03 um and the top 816 x 204 um, with the SRAM groups at the two ends and the tile row
-between them. The tile of the current RTL gives SIGNOFF PASS (run T10c at commit bac342e, setup
-+5.6 ps, hold +2.0 ps, the figures of run T9).
+between them. The tile of the current RTL gives SIGNOFF PASS (runs T10c at commit bac342e and
+T10d at commit a89482a, setup +5.6 ps, hold +2.0 ps, the figures of run T9).
 
 The last top that gives SIGNOFF PASS is of the RTL before commit 35501be, which mends a ring write
 carried out after a core reset and a west stream that hung at the last beat of a head. That top is
@@ -23,9 +23,8 @@ passes. No top of the mended RTL is signed off. The last one finished, run Q10f 
 4e58b36), passes every check of the top's sign-off but slack: setup -2.1 ps at SS on 5 endpoints and
 hold -4.6 ps at FF on 39, all of them west stream inputs. There setup at SS and hold at FF fall on one
 window, because sign-off gives the port budgets' reference pin and the capturing register no
-common-path credit. The west stream now takes every `w_data` bit into a register of its own and
-`w_valid` only into the last gate before its ready register, and the top's hold repairs use SLVT
-hold cells only. Run Q12 (commit ff87d07) builds that design from an empty build folder
+common-path credit. The west stream now takes `w_valid` and every `w_data` bit into registers of
+their own, and the top's hold repairs pad with SLVT cells only. Run Q12 (commit ff87d07) builds that design from an empty build folder
 (`runs/top-q12-port-registers.rst`) and has no sign-off yet. After global routing the flow read
 setup -0.1 ps and hold -0.4 ps, and the west inputs +0.5 ps and -0.4 ps; its detailed route was
 running when this was written. The west inputs stay the top's tightest paths: where the port
@@ -34,7 +33,8 @@ cost at most 2.24 ps at SS for each ps at FF on Q12's tree, and the kit's paddin
 to 2.99. Open items stand in `signoff/pending`, each with its figure.
 
 **RTL freeze.** The RTL is frozen as of commit 0358cf2. Later RTL changes need a reason from a
-report, a review or a failing test; commit 35501be mends two faults that testbench runs show.
+report, a review or a failing test; commit 35501be mends two faults that testbench runs show, and commits c58cdc5, 025d508 and ff87d07
+give the west inputs registers of their own for their timing (`runs/top-q12-port-registers.rst`).
 
 The figures below are from the runs named in `runs/runs.rst` and from sign-off's own runs
 (`runs/signoff.csv`, written by `signoff run --record`). The tile's come from run T9 (commit
