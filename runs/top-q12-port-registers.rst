@@ -158,7 +158,10 @@ Read outside the flow with global-route parasitics, the west inputs came out far
 tree: ``w_data`` setup +0.5 ps at SS and hold -0.4 ps at FF (one endpoint, ``port_data[46]``),
 ``w_valid`` +68.0 ps and +27.1 ps. The repair had room at the west inputs once the routed tree and
 the global-route parasitics replaced the estimates. The detailed route started at 03:46 UTC, at 14
-threads, and was running when this was written.
+threads. At 04:47 it was in its third pass, with 34,825 violations after the first and 7,760 after
+the second (Q11: 31,880 and 6,254). The route, the ECO steps, the final stage and the top's
+sign-off had not run to their end when this was written; ``make signoff`` on the same build
+folder goes on from the step that stopped.
 
 Layout picture of Q12's global route database: ``akepa-q12-grt.png``
 (``scripts/layout_picture.py`` on ``5_1_grt.odb``).
